@@ -1,0 +1,56 @@
+# Tool settings
+
+# Tools
+SYNTH := gatesyn
+PNR := laypnr -no_init -no_splash -threads 8 -exit
+SIM := poppy
+SIM_OPTIONS := sim --threads 4
+EQUIV := eqcheck
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/xcor.v
+SYNTH_INPUTS = $(RTL_FILES) constraints/xcor_func.sdc /opt/signoff/sdc.tcl $(SRAM_FLOW_LIB) tools/synth.tcl
+
+.PHONY: synth sim eqcheck tools-always
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: tools-always $(SRAM_FLOW_LIB)
+	@scripts/stamp.sh $@ $(SYNTH_INPUTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SRAM_FLOW_LIB) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Simulation
+SIM_DIR := build/sim
+BENCH_TOP := $(shell $(DESIGN_FIELD) bench top)
+BENCH_FILES := $(shell $(DESIGN_FIELD) bench files)
+SIM_MODELS := $(wildcard tb/models/*.sv)
+SIM_CELLS := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
+
+sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	mkdir -p $(SIM_DIR)
+	$(DESIGN_FIELD) bench plusargs | while read -r run; do \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9=\n' _).log; \
+	  echo "sim: $$run, log in $$log"; \
+	  $(SIM) $(SIM_OPTIONS) --cache $(SIM_DIR)/cache --top $(BENCH_TOP) $(SIM_CELLS) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $$run \
+	    > $$log 2>&1; \
+	  tail -n 1 $$log | grep -q "BENCH PASS"; \
+	done
+
+# Equivalence of the placed netlist
+EQUIV_DIR := build/eqcheck
+EQUIV_LAYOUT ?= build/place/xcor.odb
+EQUIV_INPUTS = $(EQUIV_LAYOUT) $(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_FLOW_LIB) tools/eqcheck.sh
+
+eqcheck: $(EQUIV_DIR)/passed
+
+.SECONDEXPANSION:
+$(EQUIV_DIR)/inputs.sha: tools-always $$(EQUIV_LAYOUT) $(SYNTH_NETLIST)
+	@scripts/stamp.sh $@ $(EQUIV_INPUTS)
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -f $@
+	SYNTH="$(SYNTH)" PNR="$(PNR)" EQUIV="$(EQUIV)" \
+	  tools/eqcheck.sh $(EQUIV_LAYOUT) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(SRAM_FLOW_LIB) $(RTL_FILES)
+	cp $(EQUIV_DIR)/report.json $@
