@@ -1,0 +1,79 @@
+# Scan shift mode
+
+# Clocks
+create_clock -name clk_smp -period 40.0 [get_ports clk_smp]
+create_clock -name clk_host -period 40.0 [get_ports clk_host]
+set_clock_uncertainty -setup 0.6 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Propagate clocks after the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Hold test_mode high, which opens the clock gates and takes the reset pins around their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high, which selects the scan input of every scan flop.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# Derate the SRAM by 10% because its only Liberty view is typical (1.80 V, 25 C), not the slow or fast corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# Port drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Slew limit
+# The SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at ss. Hold every pin of the block,
+# those SRAM pins included, to 0.5 ns, the limit that the same view gives its other inputs.
+set_max_transition 0.5 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# Sample bus
+set sample_clock [at_mean_arrival clk_smp]
+set_input_delay {*}$sample_clock -max 5.0 [get_ports {smp_valid smp_data[*] smp_trigger}]
+set_input_delay {*}$sample_clock -min 0.0 [get_ports {smp_valid smp_data[*] smp_trigger}]
+
+# Host stream
+set host_clock [at_mean_arrival clk_host]
+set_input_delay {*}$host_clock -max 9.0 [get_ports {host_in_data[*] host_in_valid host_out_ready}]
+set_input_delay {*}$host_clock -min 0.0 [get_ports {host_in_data[*] host_in_valid host_out_ready}]
+set_output_delay {*}$host_clock -max 9.0 [get_ports {host_out_data[*] host_out_valid host_in_ready}]
+set_output_delay {*}$host_clock -min 0.0 [get_ports {host_out_data[*] host_out_valid host_in_ready}]
+
+# Scan ports
+# The tester and the chip's scan pads take a quarter of the 40 ns shift period on each side of the block, which
+# leaves the rest to the first and last flop of each chain. Chains 0 to 6 run on clk_smp and chain 7 on clk_host.
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$sample_clock -max 10.0 $chain_inputs
+set_input_delay {*}$sample_clock -min 0.0 $chain_inputs
+set_output_delay {*}$sample_clock -max 10.0 $chain_outputs
+set_output_delay {*}$sample_clock -min 0.0 $chain_outputs
+set_input_delay {*}$host_clock -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$host_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$host_clock -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$host_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# Clock crossings
+# Bound every path from clk_smp to clk_host to one clk_smp functional period and drop its hold check. The tester
+# clock reaches the two ports by separate routes, so their phase is not known.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_host]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_host]
+
+# Bound every path from clk_host to clk_smp in the same way, for the same reason.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_smp]
+
+# Resets
+# Bound the asynchronous reset pins to one clk_smp functional period and drop their hold check. They may assert
+# at any time, and in this mode they reach the flops directly.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_smp_n rst_host_n}]
+set_false_path -hold -from [get_ports {rst_smp_n rst_host_n}]
