@@ -6,6 +6,7 @@ PNR := laypnr -no_init -no_splash -threads 8 -exit
 SIM := poppy
 SIM_OPTIONS := sim --threads 4
 EQUIV := eqcheck
+LOG_CHECK := tools/check_log.sh
 
 # Synthesis
 SYNTH_DIR := build/synth
@@ -54,3 +55,13 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	SYNTH="$(SYNTH)" PNR="$(PNR)" EQUIV="$(EQUIV)" \
 	  tools/eqcheck.sh $(EQUIV_LAYOUT) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(SRAM_FLOW_LIB) $(RTL_FILES)
 	cp $(EQUIV_DIR)/report.json $@
+
+# Stage log check on a bad input
+# A constraint that matches nothing must fail the log check.
+.PHONY: check-log-bad
+check-log-bad:
+	mkdir -p build/check
+	$(PNR) tests/cases/unmatched_constraint.tcl > build/check/unmatched_constraint.log 2>&1
+	if $(LOG_CHECK) build/check/unmatched_constraint.log; then \
+	  echo "check-log-bad: the log check passed a constraint that matches nothing"; exit 1; \
+	else echo "check-log-bad: the log check failed as it should"; fi
