@@ -1,0 +1,39 @@
+# Oswestry-XCOR
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+MAKEFLAGS += --no-builtin-rules
+
+export PDK_ROOT ?= /opt/pdk
+
+# Design
+DESIGN_FIELD := python3 -c 'import json, sys; value = json.load(open("design.json")); [value := value[key] for key in sys.argv[1:]]; print("\n".join(value) if isinstance(value, list) else value)'
+RTL_FILES := $(shell $(DESIGN_FIELD) files)
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json names no RTL files)
+endif
+
+# SRAM view for the flow
+# The kit's view limits the address and mask pins to 0.04 ns, which no cell meets at ss and which stops repair.
+# The flow reads a copy without that limit, and the SDC holds those pins to its own limit.
+SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_FLOW_LIB := build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_flow.lib
+
+$(SRAM_FLOW_LIB): $(SRAM_KIT_LIB)
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.new
+	test $$(grep -c 'max_transition *: *0\.04' $<) -eq 3
+	! grep -q 'max_transition *: *0\.04' $@.new
+	mv $@.new $@
+
+# Stages
+include tools/tools.mk
+include flow/flow.mk
+
+# Groups
+.PHONY: ci signoff
+ci: synth eqcheck check-log-bad
+signoff: synth eqcheck

@@ -1,0 +1,142 @@
+# Placement
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read libraries and floorplan
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(FLOORPLAN_ODB)
+
+# Load constraints and wire models
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set start [clock seconds]
+
+# Place globally
+global_placement -timing_driven -density $place_density
+
+# Stitch scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+puts "Placement: [expr {[clock seconds] - $start}] s"
+
+# Report setup slack by clock
+# Crossings bounded by set_max_delay and the reset recovery checks form groups of their own.
+proc report_clock_slack {mode} {
+  foreach name [concat [lmap clock [all_clocks] { get_name $clock }] {{path delay} asynchronous}] {
+    if {[catch {find_timing_paths -path_delay max -path_group [list $name] -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack} ends]} {
+      set ends {}
+    }
+    if {![llength $ends]} {
+      puts "Timing: $mode $name no paths"
+      continue
+    }
+    set worst [[lindex $ends 0] slack]
+    set total 0.0
+    foreach end $ends {
+      set slack [$end slack]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    puts [format "Timing: %-5s %-12s WNS %7.3f ns  TNS %9.3f ns  endpoints %d" $mode $name \
+      [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [llength $ends]]
+  }
+}
+
+# List unconstrained endpoints
+# The setup check also lists ends that only a set_max_delay bounds, so each is
+# looked up again and kept only if no path to it is timed.
+proc unconstrained_endpoints {} {
+  with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq {} || ![llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]]} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+
+estimate_parasitics -placement
+report_clock_slack func
+set open_func [unconstrained_endpoints]
+
+# Report electrical limits and area
+puts "Placement: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+  [sta::max_fanout_violation_count] fanout violations"
+report_design_area
+
+# Report the shift mode
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+report_clock_slack shift
+set open_shift [unconstrained_endpoints]
+
+# Fail on unconstrained endpoints
+# A scan input is timed in shift alone and a functional path in func alone, so only an
+# endpoint that neither mode times is a fault.
+set open_both [lmap pin $open_func { if {$pin ni $open_shift} continue; set pin }]
+puts "Placement: [llength $open_func] endpoints untimed in func, [llength $open_shift] in shift, [llength $open_both] in both"
+if {[llength $open_both]} {
+  error "placement: endpoints timed in no mode: [lrange $open_both 0 9]"
+}
+
+# Fail on unconnected supply pins
+set block [ord::get_db_block]
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} {
+  error "placement: [llength $floating] supply pins unconnected: [lrange $floating 0 9]"
+}
+
+# Fail on illegal macros
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "placement: macro [$inst getName] lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "placement: macro [$inst getName] is not fixed"
+  }
+  foreach other $boxes {
+    lassign $other name x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      error "placement: macros [$inst getName] and $name overlap"
+    }
+  }
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "Placement: supplies connected, [llength $boxes] macros legal"
+
+# Write results
+write_db $::env(RESULTS_DIR)/$design_name.odb
+write_def $::env(RESULTS_DIR)/$design_name.def
