@@ -112,8 +112,9 @@ effect.
 A word sets the pending value. At each accepted trigger the pending values
 become that trace's configuration, and the refresh-all request is cleared.
 A word that moves on the host input reaches the pending registers within
-200 ns. A word that reaches them at or after the edge that accepts a trigger
-applies to the next trace, so the order of a configuration word and a trigger
+200 ns. The configuration of a trace is taken at edge ``T + 2`` for a trigger
+pair captured at ``T``; a word that reaches the pending registers at or after
+that edge applies to the next trace, so the order of a configuration word and a trigger
 that come within 200 ns of each other is free.
 
 Resets
@@ -154,7 +155,8 @@ both                         Both of the above.
 ============================ ================================================
 
 No input is read from a domain in reset: ``smp_valid`` pairs are ignored, and
-triggers are neither accepted nor counted until ``E0``.
+triggers are neither accepted nor counted, until the port register captures at
+edge ``E0 + 2`` (``E0`` is defined in the specification's start-up section).
 
 Shared resources
 ----------------
@@ -177,7 +179,7 @@ while one waits                carry over
 divider                        one gate at a time; a gate slot is at least 8
                                cycles, the divide takes 8
 configuration word and trigger the word applies to the trace if it reaches the
-                               pending registers before the accepting edge,
+                               pending registers before edge ``T + 2``,
                                else to the next
 two configuration words        applied in order; the later one wins
 ignored trigger and header     counted in the header written 2 or more cycles

@@ -68,8 +68,8 @@ c0   c1    c2   c3    c4   c5    c6   c7
 -19  -8    127  206   76   -25   -3   8
 ==== ===== ==== ===== ==== ===== ==== =====
 
-The sample stream ``x[n]`` is the sequence of all valid samples since
-``rst_smp_n`` was released (``x[2m]`` and ``x[2m+1]`` are bits 13:0 and 27:14
+The sample stream ``x[n]`` is the sequence of all valid samples captured from
+edge ``E0 + 2`` on (see `Start-up`_) (``x[2m]`` and ``x[2m+1]`` are bits 13:0 and 27:14
 of the m-th valid pair), with ``x[n] = 0`` before the first one. The filter
 runs on every valid pair, inside a trace or not:
 
@@ -252,7 +252,10 @@ Start-up
 ~~~~~~~~
 
 Let ``E0`` be the first ``clk_smp`` rising edge at which the reset
-synchronizer samples ``rst_smp_n`` high. The gate-state banks are then swept
+synchronizer samples ``rst_smp_n`` high. The core leaves reset after the
+synchronizer's second flop, so the first edge at which the port register can
+capture a pair is ``E0 + 2``; pairs and triggers before it are neither
+filtered nor counted. The gate-state banks are then swept
 with the no-reference word (384 cycles, both banks side by side), the state of
 gates 0 and 1 and the window of gate 0 are prefetched, and the block becomes
 ready. A trigger pair captured at edge ``E0 + 400`` or later can be accepted;
@@ -292,11 +295,11 @@ xcor_correlator     next and current window registers, reference squares,
 xcor_lane           two 8x8 multiply-accumulates and two squares a cycle
 xcor_estimator      logarithms, peak search, interpolation terms, divider
 xcor_divider        restoring divider, one quotient bit a cycle
-xcor_refstore       six reference banks, read schedule, six-way read mux,
+xcor_refstore       six reference banks, bank decode, six-way read mux,
                     refresh buffer and writes
 xcor_gatestate      two state banks, initialization sweep, reads and write-back
-xcor_gatectl        start-up timer, offset add, update and refresh decision,
-                    strain scaling, gate words and headers
+xcor_gatectl        start-up timer, read schedule and offset add, update and
+                    refresh decision, strain scaling, gate words
 xcor_host           strain FIFO write side, header register, drop and ignore
                     counters, host-side reset handling
 xcor_async_fifo     Gray-pointer FIFO with flop storage
@@ -321,8 +324,10 @@ t0+4      filter output register (rounded, saturated pair)
 t0+5      lane input register (pair broadcast to all lanes)
 t0+6      products and squares
 t0+7      last accumulate: ``C(k)``, ``Er(k)``, ``Ex`` complete
-t0+8..11  logarithms, two peak-search stages, interpolation terms
-t0+12..20 divider (8 quotient bits), result register
+t0+8..12  logarithms (two stages), two peak-search stages, interpolation
+          terms
+t0+13..20 divider, one quotient bit an edge; the last bit goes straight into
+          the result register
 t0+21..23 threshold and update decision, ``R`` and scale product, word
 t0+24     strain FIFO write (or drop)
 ========= ===================================================================
@@ -347,9 +352,10 @@ from the registered state read through the offset add to the reference
 address pins is one cycle. The read for ``r`` outside words 0 to 3071 is not
 issued and the slot is loaded with zero.
 
-The sample pairs of each gate are held in a refresh buffer of five gates. A
+The sample pairs of each gate are held in a refresh buffer of four gates. A
 gate's refresh writes its 4 words through port 0 after the decision at
-``t0 + 21``. By then the reads of every window that overlaps the gate's words
+``t0 + 21`` and has left the buffer by ``t0 + 26``; the gate that next uses
+the same entry arrives at ``t0 + 30`` at the earliest. By then the reads of every window that overlaps the gate's words
 in the same trace have finished, and the writes end long before the next
 trace reads them, so no cycle has a read and a write on one address.
 
