@@ -33,7 +33,23 @@ $(SRAM_FLOW_LIB): $(SRAM_KIT_LIB)
 include tools/tools.mk
 include flow/flow.mk
 
+# Sign-off runs
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/xcor.toml
+SIGNOFF_THREADS := 8
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: signoff-function signoff-early signoff-full
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+signoff-early: build/place/xcor.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early build/place/xcor.def --out build/signoff/early
+
+signoff-full:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+
 # Groups
 .PHONY: ci signoff
-ci: synth eqcheck check-log-bad
+ci: signoff-function synth eqcheck check-log-bad signoff-early
 signoff: synth eqcheck

@@ -1,0 +1,51 @@
+include = "signoff/xcor.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/xcor.v"
+def = "build/final/xcor.def"
+gds = "build/final/xcor.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_refstore.u_bank0.u_macro/addr0*", "u_refstore.u_bank0.u_macro/addr1*", "u_refstore.u_bank0.u_macro/wmask0*", "u_refstore.u_bank1.u_macro/addr0*", "u_refstore.u_bank1.u_macro/addr1*", "u_refstore.u_bank1.u_macro/wmask0*", "u_refstore.u_bank2.u_macro/addr0*", "u_refstore.u_bank2.u_macro/addr1*", "u_refstore.u_bank2.u_macro/wmask0*", "u_refstore.u_bank3.u_macro/addr0*", "u_refstore.u_bank3.u_macro/addr1*", "u_refstore.u_bank3.u_macro/wmask0*", "u_refstore.u_bank4.u_macro/addr0*", "u_refstore.u_bank4.u_macro/addr1*", "u_refstore.u_bank4.u_macro/wmask0*", "u_refstore.u_bank5.u_macro/addr0*", "u_refstore.u_bank5.u_macro/addr1*", "u_refstore.u_bank5.u_macro/wmask0*", "u_gatestate.u_bank_even.u_macro/addr0*", "u_gatestate.u_bank_even.u_macro/addr1*", "u_gatestate.u_bank_even.u_macro/wmask0*", "u_gatestate.u_bank_odd.u_macro/addr0*", "u_gatestate.u_bank_odd.u_macro/addr1*", "u_gatestate.u_bank_odd.u_macro/wmask0*"]
+reason = "the SRAM view limits these inputs to a 0.04 ns transition, which no sky130hd cell meets at ss; the SDC holds them to 0.5 ns, the limit the same view gives its other inputs"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xcor_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xcor_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_host_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its domain's reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
