@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it, each working concrete cases through it. The first review found
+R1 to R13, the second S1 to S4. Every serious finding has a bench run or an
+assertion that fails on the unfixed design. Runs are named by the bench's
+plusargs (``+test=NAME``).
+
+==== ============================================ ======== ============================================ ==========================================
+id   failing case                                 severity fix, or the reason for none                  covered by
+==== ============================================ ======== ============================================ ==========================================
+R1   A bright speckle at the window edge makes    serious  Search and interpolate on the normalized     run ``speckle``
+     raw C(4) = C(5) > C(0) for zero shift, so             log score L(k) = 2 lg C(k) - lg Er(k); the
+     the gate reports 4.5 samples.                         threshold in the same log domain.
+R2   A refresh after the sweep added a shift      serious  S gains t only on a good peak, 4o + rem on   run ``resets`` (first trace after a reset
+     computed from power-up contents, and dead             a bad one, nothing without a reference; a    over old SRAM contents), run ``fades``
+     gates lost 8 samples of S every trace.                no-reference word reports 0 with flag 3;     (dead gate over many traces, saturation)
+                                                           S saturates.
+R3   With large offsets a gate's window held      serious  o limited to -1..+1 words; refresh when      run ``drift``
+     none of its own words, so one faded gate's            abs(4o + k*) > LANES/2 - 2.
+     refresh cascaded through its neighbours.
+R4   The last window word landed on the copy      serious  Word w of gate g+1 is read at pair w of      run ``lanes``; RTL assertion on slot 7
+     edge, so the top lanes used the old word.             gate g, one stage ahead of the lanes, so     landing before the copy
+                                                           word 7 lands a cycle before the copy.
+R5   Triggers at the trace rate were lost, or     serious  A trace ends at its last pair; triggers      runs ``workload`` (back-to-back traces),
+     accepted with gate 0's window incomplete.             need the ready state; gate 0's window is     ``triggers``
+                                                           prefetched in gate 767's slot.
+R6   The host could not place words after a       serious  Every gate word carries its gate number and  run ``backpressure``
+     host reset or an overflow.                            trace bits; headers wait; drops are counted.
+R7   The other domain's reset moved host outputs  serious  Each domain is reset only by its own pin;    run ``resets``
+     between clk_host edges.                               the other's reset arrives synchronized.
+R8   A trigger during the prefetch was accepted   serious  Same ready state as R5, from edge E0 + 400.  run ``triggers`` (a trigger in every cycle
+     before gate 0's window was read.                                                                   from reset release to ready)
+R9   The farthest clock sink is 4.8 mm from the   serious  Only read clocks are scheduled early; write  the project's insertion-delay script on
+     corner pin, beyond a 4.0 ns insertion.                clocks get their own branch.                 the routed layout (clock tree stage)
+R10  The cell limit of 74,000 lets a netlist      minor    None: the ceiling is twice the planned size  README target table (placed cells)
+     twice the planned size pass.                          on purpose; size is held by LANES.
+R11  Read address bits 7 and 8 sit on the write   minor    Pin table corrected; 2.6 mm budgeted; gap    placed timing of the offset-add path;
+     edge, so every read address crosses a gap.            tracks kept for about 40 nets per macro.     floorplan check of gap blockages
+R12  The SRAM pins' 0.04 ns transition limit is   minor    Strong driver at each pin, an SDC limit and  sign-off electrical check; own report of
+     met by no buffer at ss.                               a [[timing.macro_pin]] entry.                SRAM input transitions (clock tree stage)
+R13  3 mW per SRAM is added to the Liberty power. minor    None: adding to Liberty's figure is never    sign-off ir check
+                                                           kinder than the requirement.
+S1   One faded trace after a good shift of 1.75   serious  The state word keeps rem, the last good      run ``fades``
+     samples lost the 1.75 from S for good.                shift minus 4o; a bad peak adds 4o + rem.
+S2   A reset of one domain could make the other   serious  Gray pointers pass four flops, the other     run ``resets`` (reset phase swept against
+     pop a stale word from an empty FIFO when the          domain's reset two; the receiving side       both clocks)
+     reset was seen a cycle after the pointer.             clears and blocks on the synchronized reset.
+S3   A header in the register at the cycle of a   serious  A gate word is written at its fixed cycle    run ``workload`` (back-to-back traces);
+     gate word's write dropped the gate word              whenever the FIFO has room; the header       run ``headers``
+     although the FIFO had room.                           waits for the next free cycle.
+S4   A good peak on an end lane was refreshed     serious  End move: if o can move toward the peak,     run ``drift``
+     with d = 0, leaving up to 0.5 sample in S             only o moves; the next trace interpolates
+     for good.                                             and refreshes with the full shift.
+==== ============================================ ======== ============================================ ==========================================
