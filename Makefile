@@ -37,7 +37,7 @@ include flow/flow.mk
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/xcor.toml
 SIGNOFF_THREADS := 8
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early signoff-full
 signoff-function:
