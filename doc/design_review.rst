@@ -47,10 +47,17 @@ S1   One faded trace after a good shift of 1.75   serious  The state word keeps 
 S2   A reset of one domain could make the other   serious  Gray pointers pass four flops, the other     run ``resets`` (reset phase swept against
      pop a stale word from an empty FIFO when the          domain's reset two; the receiving side       both clocks)
      reset was seen a cycle after the pointer.             clears and blocks on the synchronized reset.
-S3   A header in the register at the cycle of a   serious  A gate word is written at its fixed cycle    run ``workload`` (back-to-back traces);
-     gate word's write dropped the gate word              whenever the FIFO has room; the header       run ``headers``
+S3   A header in the register at the cycle of a   serious  A gate word is written at its fixed cycle    run ``headers`` (at least 4 headers meet
+     gate word's write dropped the gate word              whenever the FIFO has room; the header       a gate word's write cycle)
      although the FIFO had room.                           waits for the next free cycle.
 S4   A good peak on an end lane was refreshed     serious  End move: if o can move toward the peak,     run ``drift``
      with d = 0, leaving up to 0.5 sample in S             only o moves; the next trace interpolates
      for good.                                             and refreshes with the full shift.
 ==== ============================================ ======== ============================================ ==========================================
+
+The ``speckle`` run checks every word exactly against the model, and in
+addition counts the gates whose raw correlation peak is two or more lags
+from the true shift. Of those, at most 1 in 20 may report half a sample or
+more: the normalized score can still miss by up to about 3 samples at zero
+shift on weak gates, which the model and the RTL agree on. That residue is a
+limit of the estimator as specified, not of the fix.

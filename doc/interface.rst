@@ -92,7 +92,11 @@ A gate word dropped at edge ``E`` counts in the first header written after
 header written at ``T + 2`` or later. Both counters are cleared when a header
 is written.
 
-Words leave the FIFO in the order written. The FIFO holds 16 words.
+Words leave the FIFO in the order written. The FIFO holds 16 words. With the
+FIFO empty and the host ready, a word written at a ``clk_smp`` edge is on
+``host_out_data`` within 6 ``clk_host`` periods, so a gate word reaches the
+host port at most 24 ``clk_smp`` cycles plus 6 ``clk_host`` periods after its
+last pair was captured.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -115,7 +119,8 @@ A word that moves on the host input reaches the pending registers within
 200 ns. The configuration of a trace is taken at edge ``T + 2`` for a trigger
 pair captured at ``T``; a word that reaches the pending registers at or after
 that edge applies to the next trace, so the order of a configuration word and a trigger
-that come within 200 ns of each other is free.
+that come within 200 ns of each other is free. A word that moves at least 250 ns before
+a trigger pair applies to that trace.
 
 Resets
 ------
@@ -127,7 +132,8 @@ Every Gray pointer passes four flops into the other domain, two more than the
 reset, so a domain always sees the other's reset before the cleared pointer.
 While either domain is in reset, or the other domain has not yet seen the
 reset end, ``host_out_valid`` and ``host_in_ready`` are low and no transfer
-takes place.
+takes place. After ``rst_smp_n`` falls, both are low by the fourth ``clk_host``
+edge.
 
 Each reset pin must be held low for at least 100 ns (eight ``clk_smp``
 cycles and five ``clk_host`` cycles), which covers the other domain's

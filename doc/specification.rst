@@ -21,7 +21,11 @@ Numbers and notation
 All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
 (floor division by a power of two). ``sat_N(v)`` clamps ``v`` to the range of
 an N-bit signed number. A shift is given in units of 1/256 sample (8 fraction
-bits) unless said otherwise. ``LANES`` is 16.
+bits) unless said otherwise. ``LANES`` is 12, so the lags run from -6 to 5.
+The plan allows 12 to 16 lanes; 12 brings the placed design nearest the
+planned 37,000 cells (38,761 placed cells against 46,752 with 16, in the
+trial placements of the first full-size netlist), and the read schedule serves
+any count up to 16.
 
 Normal operation
 ----------------
@@ -116,14 +120,15 @@ no-reference word.
 Correlation
 ~~~~~~~~~~~
 
-For gate ``g`` with offset ``o`` and lag ``k`` (``-8`` to ``7``, lane number
-``k + 8``):
+For gate ``g`` with offset ``o`` and lag ``k`` (``-LANES/2`` to ``LANES/2-1``,
+that is -6 to 5, lane number ``k + LANES/2``):
 
 - ``C(k) = sum over i = 0..15 of f[16g+i] * r[16g+i+4o+k]`` (signed, fits 20 bits)
 - ``Er(k) = sum over i = 0..15 of r[16g+i+4o+k]^2`` (unsigned, fits 19 bits)
 - ``Ex = sum over i = 0..15 of f[16g+i]^2`` (unsigned, fits 19 bits)
 
-The window of gate ``g`` is the 8 words ``4g+o-2`` to ``4g+o+5``; words below
+The window of gate ``g`` is the 8 words ``4g+o-2`` to ``4g+o+5``, which cover
+the lags -8 to 7, so any lane count up to 16 is served; words below
 0 or above 3071 read as zero.
 
 Peak search
@@ -156,7 +161,7 @@ Interpolation
 
 The sub-sample offset ``d`` comes from a parabola through ``Lm = L(k*-1)``,
 ``L0 = L(k*)`` and ``Lp = L(k*+1)``. It is forced to 0, and the gate's
-*interpolation-off* flag set, when ``k*`` is ``-8`` or ``7``, or when any of
+*interpolation-off* flag set, when ``k*`` is -6 or 5 (an end lane), or when any of
 ``C(k*-1)``, ``C(k*)``, ``C(k*+1)`` is not positive. Otherwise:
 
 - ``num = Lm - Lp``, ``den = 2 (Lm + Lp - 2 L0)``, which is negative because
@@ -183,10 +188,10 @@ Update and refresh
 Each gate of each trace reads its state word, is measured, and writes its
 state word back. With ``noref = (age == 7)``:
 
-- *end move*: the peak is good, the gate has a reference, and ``k* = 7`` with
-  ``o < 1``, or ``k* = -8`` with ``o > -1``. The peak is at an end lane where
+- *end move*: the peak is good, the gate has a reference, and ``k* = 5`` with
+  ``o < 1``, or ``k* = -6`` with ``o > -1``. The peak is at an end lane where
   the interpolation is off, and the window can still move toward it.
-- *near edge*: ``|4o + k*| > LANES/2 - 2`` (that is, above 6).
+- *near edge*: ``|4o + k*| > LANES/2 - 2`` (that is, above 4).
 - *refresh* is asserted when any of these holds: ``noref``; the peak is not
   good; near edge and not end move; ``age_limit != 0`` and
   ``age >= age_limit``; the trace was started with a refresh-all request.
@@ -212,13 +217,14 @@ The new state word:
   (good). The gate's 16 samples ``f[16g..16g+15]`` are written to its words
   ``4g..4g+3``.
 - end move, no refresh: ``o`` moves one step toward the peak (``+1`` for
-  ``k* = 7``, ``-1`` for ``k* = -8``), ``rem = t - 1024 o_new``,
+  ``k* = 5``, ``-1`` for ``k* = -6``), ``rem = t - 1024 o_new``,
   ``age = min(age + 1, 6)``, ``S`` unchanged. The next trace then sees the
   peak inside the lanes, interpolates it and refreshes with the full shift.
 - otherwise (good, no refresh): ``o_new = clamp((t + 512) >>> 10, -1, 1)``,
   ``rem = t - 1024 o_new``, ``age = min(age + 1, 6)``, ``S`` unchanged.
 
-``rem`` always fits its 11 bits: without refresh ``|t| <= 1664``. ``S`` only
+``rem`` always fits its 11 bits: without refresh ``|t| <= 1152``, and an end
+move leaves ``rem`` between -512 and 256. ``S`` only
 changes at a refresh, gains ``t`` only on a good peak, gains the last good
 estimate ``4o + rem`` on a bad one, and stays 0 while a gate has no
 reference. A dead gate (all ``C <= 0``) therefore keeps its ``S`` trace after
@@ -268,8 +274,8 @@ Special cases
   expected lag, because a window reaches two words into each neighbour gate.
   The score can then drop below the threshold for one trace, which refreshes
   the gate and adds its last good estimate to ``S``.
-- At a peak on an end lane that the window cannot follow (``k* = 7`` with
-  ``o = 1``, or ``k* = -8`` with ``o = -1``) the gate is refreshed with the
+- At a peak on an end lane that the window cannot follow (``k* = 5`` with
+  ``o = 1``, or ``k* = -6`` with ``o = -1``) the gate is refreshed with the
   uninterpolated shift, which can leave up to half a sample in ``S``. This is
   the end of the search range (``+-(4 + LANES/2)`` samples).
 - The header of a trace is written as soon as the FIFO has a free write cycle,

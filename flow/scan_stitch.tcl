@@ -242,7 +242,8 @@ proc free_output {net} {
 # Stitch each chain
 # Every hop is a direct Q to SCD link. Hops between clock skew groups get their lockup
 # latches at the clock tree stage, which reads the chain list written below.
-set buffer [$db findMaster $scan_out_buffer]
+# Gate each chain end with scan_en, so that scan_out stays 0 in operation.
+set gate_master [$db findMaster $scan_out_gate]
 set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {index chain} $chains {
   lassign $chain clock order
@@ -259,8 +260,9 @@ dict for {index chain} $chains {
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   free_output $port_net
   set last [lindex $order end]
-  set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
+  set driver [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   [$driver findITerm A] connect $previous
+  [$driver findITerm B] connect $scan_enable
   [$driver findITerm X] connect $port_net
   $driver setLocation {*}[$last getLocation]
   $driver setPlacementStatus PLACED

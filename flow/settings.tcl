@@ -65,7 +65,7 @@ set macro_grid_halo 3.0
 set scan_chains {clk_smp 7 clk_host 1}
 set scan_column_width 60.0
 set sync_flop_pattern {^(.*)stage_q\\?\[([0-9]+)\\?\]}
-set scan_out_buffer sky130_fd_sc_hd__buf_2
+set scan_out_gate sky130_fd_sc_hd__and2_2
 
 # Placement
 set place_density 0.50

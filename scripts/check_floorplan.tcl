@@ -299,7 +299,12 @@ if {$stage eq "place"} {
       }
       set inst [$driver getInst]
       set input [$inst findITerm A]
-      if {$input ne "NULL" && [regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
+      set passes [regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]
+      # Scan outputs are gated with scan_en at their ends
+      if {[string match scan_out_gate_* [$inst getName]]} {
+        set passes 1
+      }
+      if {$input ne "NULL" && $passes} {
         set net [$input getNet]
         continue
       }
