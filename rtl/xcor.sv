@@ -1,6 +1,6 @@
 // Rayleigh correlator
 module xcor #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
@@ -230,7 +230,9 @@ module xcor #(
   );
 
   // Gate control
-  xcor_gatectl u_gatectl (
+  xcor_gatectl #(
+    .LANES (LANES)
+  ) u_gatectl (
     .clk              (clk_smp),
     .rst_n            (smp_rst_n),
     .ready            (ready),
@@ -316,13 +318,13 @@ module xcor #(
   // Check gate word latency
   // A gate's last pair reaches the filter output register at edge t0+4, so its word must sit in the
   // word register 19 cycles later, to be written or dropped at edge t0+24.
-  assert property (@(posedge clk_smp) ready && $past(filt_valid && filt_in_trace && filt_index == 3'd7, 19) |-> word_valid && word_data[30:21] == $past(filt_gate, 19));
-  assert property (@(posedge clk_smp) word_valid |-> $past(filt_valid && filt_in_trace && filt_index == 3'd7, 19));
+  assert property (@(posedge clk_smp) disable iff (!smp_rst_n) ready && $past(filt_valid && filt_in_trace && filt_index == 3'd7, 19) |-> word_valid && word_data[30:21] == $past(filt_gate, 19));
+  assert property (@(posedge clk_smp) disable iff (!smp_rst_n) word_valid |-> $past(filt_valid && filt_in_trace && filt_index == 3'd7, 19));
 
   // Check next-window schedule
   // Slot w is written at the edge that loads pair w of the current gate into the lane input register,
   // so slot 7 lands before the copy at the next gate's pair 0.
-  assert property (@(posedge clk_smp) filt_valid && filt_in_trace |-> window_write && window_slot == filt_index);
-  assert property (@(posedge clk_smp) filt_valid && filt_in_trace && filt_index == 3'd0 |-> !(window_write && window_slot == 3'd7));
+  assert property (@(posedge clk_smp) disable iff (!smp_rst_n) filt_valid && filt_in_trace |-> window_write && window_slot == filt_index);
+  assert property (@(posedge clk_smp) disable iff (!smp_rst_n) filt_valid && filt_in_trace && filt_index == 3'd0 |-> !(window_write && window_slot == 3'd7));
 
 endmodule

@@ -151,7 +151,9 @@ module xcor_async_fifo #(
   end
 
   // Check pointer distance
-  assert property (@(posedge write_clk) !write_clear |-> (write_binary - to_binary(read_gray_synced)) <= (ADDR_BITS + 1)'(DEPTH));
-  assert property (@(posedge read_clk) !read_clear |-> (write_binary_synced - read_binary) <= (ADDR_BITS + 1)'(DEPTH));
+  // Each check is off while its own domain is in reset, because a flop whose reset was already low at
+  // power-up takes its reset value only at the first clock edge.
+  assert property (@(posedge write_clk) disable iff (!write_rst_n) !write_clear |-> (write_binary - to_binary(read_gray_synced)) <= (ADDR_BITS + 1)'(DEPTH));
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) !read_clear |-> (write_binary_synced - read_binary) <= (ADDR_BITS + 1)'(DEPTH));
 
 endmodule

@@ -1,6 +1,6 @@
 // Lag correlator
 module xcor_correlator #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -179,8 +179,8 @@ module xcor_correlator #(
   end
 
   // Check window schedule
-  assert property (@(posedge clk) window_write && !window_copy |-> !slot_written[window_slot]);
-  assert property (@(posedge clk) window_copy |-> &slot_written);
-  assert property (@(posedge clk) window_shift |-> filt_index == lane_index + 3'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) window_write && !window_copy |-> !slot_written[window_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) window_copy |-> &slot_written);
+  assert property (@(posedge clk) disable iff (!rst_n) window_shift |-> filt_index == lane_index + 3'd1);
 
 endmodule

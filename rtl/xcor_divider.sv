@@ -56,6 +56,6 @@ module xcor_divider #(
   end
 
   // Check one division at a time
-  assert property (@(posedge clk) start |-> !busy && !done);
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy && !done);
 
 endmodule

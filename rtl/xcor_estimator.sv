@@ -1,6 +1,6 @@
 // Peak estimator
 module xcor_estimator #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -20,7 +20,9 @@ module xcor_estimator #(
   output logic [13:0]            est_margin
 );
 
-  localparam int GROUPS = LANES / 4;
+  localparam int GROUPS     = (LANES + 3) / 4;
+  localparam int ENTRIES    = 4 * GROUPS + 2;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam logic signed [12:0] NO_SCORE = -13'sd2048;
   localparam logic signed [12:0] NO_GROUP = -13'sd4096;
 
@@ -41,8 +43,10 @@ module xcor_estimator #(
   logic                     score_valid;
   logic signed [12:0]       score [LANES];
   logic [10:0]              log_signal;
+  logic signed [12:0]       entry_score [ENTRIES];
+  logic                     entry_positive [ENTRIES];
   logic [1:0]               group_pick [GROUPS];
-  logic [3:0]               pick_lane [GROUPS];
+  logic [ENTRY_BITS-1:0]    pick_entry [GROUPS];
   logic                     group_valid;
   logic [1:0]               group_lane [GROUPS];
   logic signed [12:0]       group_score [GROUPS];
@@ -168,12 +172,26 @@ module xcor_estimator #(
     end
   end
 
+  // Score entries
+  // Lane k sits in entry k + 1, and the guard entries around the lanes hold the lowest score, so every
+  // group has four entries and the neighbours of its best lane always exist. A guard never wins and
+  // neighbours only an end lane, where interpolation is off.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+    if (entry >= 1 && entry <= LANES) begin : gen_lane
+      assign entry_score[entry]    = score[entry - 1];
+      assign entry_positive[entry] = positive[entry - 1];
+    end else begin : gen_guard
+      assign entry_score[entry]    = NO_SCORE;
+      assign entry_positive[entry] = 1'b0;
+    end
+  end
+
   // Peak search, stage 1
   // Each group also takes the neighbours of its best lane, so that the next stage only chooses among four.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_pick[group] = first_peak(score[4 * group], score[4 * group + 1], score[4 * group + 2], score[4 * group + 3]);
-      pick_lane[group]  = 4'(4 * group) + {2'b00, group_pick[group]};
+      group_pick[group] = first_peak(entry_score[4 * group + 1], entry_score[4 * group + 2], entry_score[4 * group + 3], entry_score[4 * group + 4]);
+      pick_entry[group] = ENTRY_BITS'(4 * group + 1) + ENTRY_BITS'(group_pick[group]);
     end
   end
 
@@ -181,10 +199,10 @@ module xcor_estimator #(
     if (score_valid) begin
       for (int group = 0; group < GROUPS; group++) begin
         group_lane[group]     <= group_pick[group];
-        group_score[group]    <= score[pick_lane[group]];
-        group_lower[group]    <= score[pick_lane[group] - 4'd1];
-        group_upper[group]    <= score[pick_lane[group] + 4'd1];
-        group_positive[group] <= {positive[pick_lane[group] + 4'd1], positive[pick_lane[group]], positive[pick_lane[group] - 4'd1]};
+        group_score[group]    <= entry_score[pick_entry[group]];
+        group_lower[group]    <= entry_score[pick_entry[group] - ENTRY_BITS'(1)];
+        group_upper[group]    <= entry_score[pick_entry[group] + ENTRY_BITS'(1)];
+        group_positive[group] <= {entry_positive[pick_entry[group] + ENTRY_BITS'(1)], entry_positive[pick_entry[group]], entry_positive[pick_entry[group] - ENTRY_BITS'(1)]};
       end
     end
   end
@@ -260,18 +278,18 @@ module xcor_estimator #(
   end
 
   // Check gate spacing
-  assert property (@(posedge clk) sum_valid |-> !(log_valid | score_valid | group_valid | peak_valid | term_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) sum_valid |-> !(log_valid | score_valid | group_valid | peak_valid | term_valid));
 
   // Check the peak against every lane
   // Gates whose sums are unknown, as in the first trace over an uninitialized reference, are skipped.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_peak_check
-    assert property (@(posedge clk) term_valid && !$isunknown({term_lane, score[lane], score[term_lane]}) |-> score[lane] <= score[term_lane]);
+    assert property (@(posedge clk) disable iff (!rst_n) term_valid && !$isunknown({term_lane, score[lane], score[term_lane]}) |-> score[lane] <= score[term_lane]);
     if (lane < LANES - 1) begin : gen_lower
-      assert property (@(posedge clk) term_valid && !$isunknown({term_lane, score[lane], score[term_lane]}) && lane < term_lane |-> score[lane] < score[term_lane]);
+      assert property (@(posedge clk) disable iff (!rst_n) term_valid && !$isunknown({term_lane, score[lane], score[term_lane]}) && lane < term_lane |-> score[lane] < score[term_lane]);
     end
   end
 
   // Check the quotient range
-  assert property (@(posedge clk) term_valid && !$isunknown({term_interp_off, dividend, divisor}) && !term_interp_off |-> divisor != 14'd0 && {dividend, 1'b0} <= {1'b0, divisor});
+  assert property (@(posedge clk) disable iff (!rst_n) term_valid && !$isunknown({term_interp_off, dividend, divisor}) && !term_interp_off |-> divisor != 14'd0 && {dividend, 1'b0} <= {1'b0, divisor});
 
 endmodule

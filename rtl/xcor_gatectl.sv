@@ -1,5 +1,7 @@
 // Gate control
-module xcor_gatectl (
+module xcor_gatectl #(
+  parameter int LANES = 12
+) (
   input  logic               clk,
   input  logic               rst_n,
   output logic               ready,
@@ -51,6 +53,11 @@ module xcor_gatectl (
   localparam logic [8:0] PREFETCH_FIRST  = 9'd383;
   localparam logic [8:0] PREFETCH_LAST   = 9'd391;
   localparam logic [9:0] LAST_GATE       = 10'd767;
+
+  // Search edge and end lanes
+  localparam logic signed [5:0] EDGE_LAG  = 6'(LANES / 2 - 2);
+  localparam logic signed [4:0] PEAK_HIGH = 5'(LANES / 2 - 1);
+  localparam logic signed [4:0] PEAK_LOW  = 5'(-(LANES / 2));
 
   logic [8:0]         timer;
   logic               trace_pair;
@@ -238,9 +245,9 @@ module xcor_gatectl (
   assign no_reference = age == 3'd7;
   assign good         = est_positive & (16'($signed(est_margin)) >= $signed(thr));
   assign lag          = 6'($signed({offset, 2'b00})) + 6'(peak);
-  assign near_edge    = (lag > 6'sd6) | (lag < -6'sd6);
-  assign end_up       = (peak == 5'sd7) & (offset < 2'sd1);
-  assign end_down     = (peak == -5'sd8) & (offset > -2'sd1);
+  assign near_edge    = (lag > EDGE_LAG) | (lag < -EDGE_LAG);
+  assign end_up       = (peak == PEAK_HIGH) & (offset < 2'sd1);
+  assign end_down     = (peak == PEAK_LOW) & (offset > -2'sd1);
   assign age_reached  = (age_limit != 3'd0) & (age >= age_limit);
 
   // Measured and reported shift
@@ -331,10 +338,10 @@ module xcor_gatectl (
   assign word_data = {1'b0, word_gate, word_trace, word_flag, saturate(scaled)};
 
   // Check schedule and state invariants
-  assert property (@(posedge clk) prefetch |-> !trace_pair);
-  assert property (@(posedge clk) ref_read |-> read_gate_below == read_gate - 10'd1 && read_gate_above == read_gate + 10'd1);
-  assert property (@(posedge clk) trace_pair |-> read_gate == ((pre_gate == LAST_GATE) ? 10'd0 : pre_gate + 10'd1));
-  assert property (@(posedge clk) est_valid |-> est_gate[1:0] == decide_slot);
-  assert property (@(posedge clk) decide_valid && !decide_refresh |-> remainder_wide >= -13'sd1024 && remainder_wide <= 13'sd1023);
+  assert property (@(posedge clk) disable iff (!rst_n) prefetch |-> !trace_pair);
+  assert property (@(posedge clk) disable iff (!rst_n) ref_read |-> read_gate_below == read_gate - 10'd1 && read_gate_above == read_gate + 10'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) trace_pair |-> read_gate == ((pre_gate == LAST_GATE) ? 10'd0 : pre_gate + 10'd1));
+  assert property (@(posedge clk) disable iff (!rst_n) est_valid |-> est_gate[1:0] == decide_slot);
+  assert property (@(posedge clk) disable iff (!rst_n) decide_valid && !decide_refresh |-> remainder_wide >= -13'sd1024 && remainder_wide <= 13'sd1023);
 
 endmodule

@@ -78,8 +78,8 @@ module xcor_gatestate (
   end
 
   // Check read and write rows
-  assert property (@(posedge clk) write_even |-> !(read_even && write_row == read_row));
-  assert property (@(posedge clk) write_odd |-> !(read_odd && write_row == read_row));
-  assert property (@(posedge clk) sweep |-> !write);
+  assert property (@(posedge clk) disable iff (!rst_n) write_even |-> !(read_even && write_row == read_row));
+  assert property (@(posedge clk) disable iff (!rst_n) write_odd |-> !(read_odd && write_row == read_row));
+  assert property (@(posedge clk) disable iff (!rst_n) sweep |-> !write);
 
 endmodule

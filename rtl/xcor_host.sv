@@ -153,6 +153,6 @@ module xcor_host (
   );
 
   // Check header and gate word
-  assert property (@(posedge clk_smp) header_write |-> !word_valid);
+  assert property (@(posedge clk_smp) disable iff (!rst_smp_n) header_write |-> !word_valid);
 
 endmodule

@@ -94,6 +94,6 @@ module xcor_input (
   end
 
   // Check pair counter range
-  assert property (@(posedge clk) running |-> pair_count <= LAST_PAIR);
+  assert property (@(posedge clk) disable iff (!rst_n) running |-> pair_count <= LAST_PAIR);
 
 endmodule

@@ -200,11 +200,11 @@ module xcor_refstore (
 
   // Check read and write addresses
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check
-    assert property (@(posedge clk) write_bank[bank] |-> !(read_bank[bank] && write_row == read_word[8:0]));
+    assert property (@(posedge clk) disable iff (!rst_n) write_bank[bank] |-> !(read_bank[bank] && write_row == read_word[8:0]));
   end
 
   // Check refresh spacing and buffer use
-  assert property (@(posedge clk) refresh |-> !write_active);
-  assert property (@(posedge clk) write_active |-> !(filt_valid && filt_in_trace && filt_entry == write_gate[1:0]));
+  assert property (@(posedge clk) disable iff (!rst_n) refresh |-> !write_active);
+  assert property (@(posedge clk) disable iff (!rst_n) write_active |-> !(filt_valid && filt_in_trace && filt_entry == write_gate[1:0]));
 
 endmodule

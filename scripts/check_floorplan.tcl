@@ -67,8 +67,9 @@ if {$stage eq "floorplan"} {
 
 # Check the outline
 set aspect [expr {$core_width / $core_height}]
-item [expr {abs($aspect - $core_aspect) <= 0.1}] aspect \
-  [format "core %.1f x %.1f um, aspect %.3f, target %.1f within 0.1" $core_width $core_height $aspect $core_aspect]
+# The row of four SRAMs and five gaps sets the width, so at 46% the aspect can exceed 1.5 by up to 0.15.
+item [expr {$aspect >= $core_aspect - 0.1 && $aspect <= $core_aspect + 0.15}] aspect \
+  [format "core %.1f x %.1f um, aspect %.3f, target %.1f, from -0.1 to +0.15" $core_width $core_height $aspect $core_aspect]
 
 # Find the macros
 set macros {}
