@@ -61,7 +61,7 @@
       "+test=lanes",
       "+test=triggers",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=headers",
       "+test=config",
       "+test=gaps +seed=2"

@@ -61,3 +61,7 @@ from the true shift. Of those, at most 1 in 20 may report half a sample or
 more: the normalized score can still miss by up to about 3 samples at zero
 shift on weak gates, which the model and the RTL agree on. That residue is a
 limit of the estimator as specified, not of the fix.
+With 12 lanes this rule depends on the stimulus seed: seed 1, which the bench
+runs, gives 111 misled words with none at half a sample or more, but seed 5
+gives 8 of 129 and seed 4 too few misled words to judge. The check is kept as
+written and the seed dependence is listed as a weakness of the R1 test.

@@ -2,7 +2,7 @@
 
 package xcor_model_pkg;
 
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int GATES = 768;
   localparam int GATE_SAMPLES = 16;
   localparam int GATE_PAIRS = 8;
@@ -44,6 +44,8 @@ package xcor_model_pkg;
     int        raw_peak;
     int        offset;
     int        shift;
+    int        margin;
+    int        threshold;
     int        cumulative;
     bit        refresh;
     bit        end_move;
@@ -179,6 +181,8 @@ package xcor_model_pkg;
     int count_good;
     int count_interp_off;
     int count_end_move;
+    int count_end_move_up;
+    int count_end_move_down;
     int count_near_refresh;
     int count_age_refresh;
     int count_all_refresh;
@@ -190,7 +194,11 @@ package xcor_model_pkg;
     int count_accepted;
     int count_ignored;
     int lane_hits[3][LANES];
-    int trace_refreshes;
+    int neighbour_hits[LANES];
+    int energy_octave_hits[20];
+
+    // Threshold margin of each gate's last measurement
+    int last_margin[GATES];
 
     function new();
       edge_count = 0;
@@ -211,6 +219,8 @@ package xcor_model_pkg;
       count_good = 0;
       count_interp_off = 0;
       count_end_move = 0;
+      count_end_move_up = 0;
+      count_end_move_down = 0;
       count_near_refresh = 0;
       count_age_refresh = 0;
       count_all_refresh = 0;
@@ -222,6 +232,8 @@ package xcor_model_pkg;
       count_accepted = 0;
       count_ignored = 0;
       foreach (lane_hits[offset, lane]) lane_hits[offset][lane] = 0;
+      foreach (neighbour_hits[lane]) neighbour_hits[lane] = 0;
+      foreach (energy_octave_hits[octave]) energy_octave_hits[octave] = 0;
     endfunction
 
     // Reset of the sample domain
@@ -343,7 +355,6 @@ package xcor_model_pkg;
           trace_count++;
           active = pending;
           pending.refresh_all = 0;
-          trace_refreshes = 0;
           count_accepted++;
           event_value.epoch = epoch;
           event_value.trace = trace_number;
@@ -407,6 +418,7 @@ package xcor_model_pkg;
       int     peak_lane;
       int     raw_lane;
       int     peak;
+      int     margin;
       bit     positive;
       bit     good;
       bit     interp_off;
@@ -465,7 +477,8 @@ package xcor_model_pkg;
       end
       peak = peak_lane - LANES / 2;
       positive = correlation[peak_lane] > 0;
-      good = positive && (score[peak_lane] - log_fixed(signal_energy) >= active.thr);
+      margin = score[peak_lane] - ((signal_energy > 0) ? log_fixed(signal_energy) : 0);
+      good = positive && (margin >= active.thr);
 
       // Interpolation
       interp_off = (peak_lane == 0) || (peak_lane == LANES - 1);
@@ -534,16 +547,23 @@ package xcor_model_pkg;
       else count_good++;
       if (good && interp_off) count_interp_off++;
       if (end_move && !refresh) count_end_move++;
+      if (end_move && !refresh && peak > 0) count_end_move_up++;
+      if (end_move && !refresh && peak < 0) count_end_move_down++;
       if (!noref && good && near_edge && !end_move) count_near_refresh++;
       if (!noref && age_refresh) count_age_refresh++;
       if (!noref && active.refresh_all) count_all_refresh++;
       if (refresh) count_refresh++;
-      if (refresh) trace_refreshes++;
       if (!noref && !positive) count_dead++;
       if (refresh && !noref && (new_cumulative == 32767 || new_cumulative == -32768)) count_cumulative_saturated++;
       if (strain == 32767 || strain == -32768) count_strain_saturated++;
       if (!noref && good && raw_lane != peak_lane) count_raw_differs++;
       if (!noref && good && offset >= -1) lane_hits[offset + 1][peak_lane]++;
+      if (!noref && good && !interp_off) begin
+        neighbour_hits[peak_lane - 1]++;
+        neighbour_hits[peak_lane + 1]++;
+      end
+      if (!noref && good) energy_octave_hits[$clog2(energy[peak_lane] + 1) - 1]++;
+      last_margin[gate] = margin;
 
       // Word toward the strain FIFO
       result.epoch = epoch;
@@ -558,6 +578,8 @@ package xcor_model_pkg;
       result.raw_peak = raw_lane - LANES / 2;
       result.offset = offset;
       result.shift = shift;
+      result.margin = margin;
+      result.threshold = active.thr;
       result.cumulative = new_cumulative;
       result.refresh = refresh;
       result.end_move = end_move && !refresh;

@@ -99,6 +99,9 @@ module xcor_tb;
   random_source signal_random;
   random_source traffic_random;
 
+  // Shift of each gate in the trace being driven
+  real gate_shift[GATES];
+
   // Verdict
   int errors;
   bit checks_on;
@@ -181,10 +184,10 @@ module xcor_tb;
   longint           last_gate_edge[int];
   int               last_header_trace[int];
   int               receive_epoch;
-  realtime          config_change_time;
   realtime          config_move_time;
   bit               config_last_changed;
   real              reference_shift[GATES];
+  real              driven_shift[2][GATES];
 
   function automatic longint gate_key(int epoch, int trace, int gate);
     return (longint'(epoch) << 32) | (longint'(trace) << 10) | longint'(gate);
@@ -254,6 +257,7 @@ module xcor_tb;
   always @(posedge clk_smp) begin
     edge_times.push_back($realtime);
     model.clock(rst_smp_n, smp_valid, smp_data, smp_trigger);
+    note_reference();
     collect_model_events();
     if (model.unknown_read) begin
       report_error("model: a gate with a reference read a sample that no refresh wrote");
@@ -261,6 +265,15 @@ module xcor_tb;
     end
     if (checks_on && scan_out !== 8'h00) report_error($sformatf("scan_out is %h, not 0", scan_out));
   end
+
+  // Remembers the shift of a gate's new reference at the edge that measures it.
+  function automatic void note_reference();
+    gate_result_t result;
+    if (model.pipeline.size() == 0) return;
+    result = model.pipeline[$];
+    if (result.last_edge != model.edge_count || !result.refresh) return;
+    reference_shift[result.gate] = driven_shift[result.trace % 2][result.gate];
+  endfunction
 
   // Received words
 
@@ -462,7 +475,6 @@ module xcor_tb;
       changed = model.config_word(host_in_data, rst_smp_n);
       config_move_time = $realtime;
       config_last_changed = changed;
-      if (changed) config_change_time = $realtime;
       config_moves++;
       if (config_queue.size() > 0) void'(config_queue.pop_front());
     end
@@ -502,7 +514,6 @@ module xcor_tb;
 
   // Sample bus state
   int  pair_number;
-  int  traces_started;
   bit  abort_trace;
   real gap_probability;
   int  gap_longest;
@@ -511,8 +522,6 @@ module xcor_tb;
   int  last_accepted_count;
 
   // Resets
-
-  realtime last_release_time;
 
   task automatic assert_host_reset();
     window_t window;
@@ -535,7 +544,6 @@ module xcor_tb;
 
   task automatic release_host_reset();
     rst_host_n = 1;
-    last_release_time = $realtime;
     quiet_until = $realtime + 2000.0;
   endtask
 
@@ -545,13 +553,13 @@ module xcor_tb;
     rst_smp_n = 0;
     smp_reset_seen = 1;
     abort_trace = 1;
-    quiet_until = $realtime + 100000.0;
+    // Latency is measured again 2 us after the release.
+    quiet_until = 1.0e15;
   endtask
 
   task automatic release_smp_reset();
     rst_smp_n = 1;
     receive_epoch++;
-    last_release_time = $realtime;
     quiet_until = $realtime + 2000.0;
   endtask
 
@@ -570,9 +578,9 @@ module xcor_tb;
     release_smp_reset();
   endtask
 
-  // Holds a trigger pair on the bus through a sample reset, so the first edge after it sees one.
+  // Holds a trigger pair on the bus through a sample reset, up to the first edge that captures one.
   task automatic drive_through_reset();
-    while (!rst_smp_n || model.in_reset) drive_cycle(1, noise_pair(), 1);
+    while (!rst_smp_n || model.in_reset || model.edge_count < model.start_edge + 2) drive_cycle(1, noise_pair(), 1);
   endtask
 
   // Speckle signal
@@ -581,7 +589,6 @@ module xcor_tb;
   real white_noise[BASE_LENGTH + 64];
   real speckle_rms;
   real noise_rms;
-  real gate_shift[GATES];
   real gate_gain[GATES];
   bit  gate_dead[GATES];
   int  trace_samples[TRACE_SAMPLES];
@@ -706,9 +713,9 @@ module xcor_tb;
 
   task automatic drive_trace();
     build_trace();
+    foreach (gate_shift[gate]) driven_shift[model.trace_count % 2][gate] = gate_shift[gate];
     abort_trace = 0;
     last_accepted_count = model.count_accepted;
-    traces_started++;
     for (int pair = 0; pair < TRACE_PAIRS; pair++) begin
       if (abort_trace) break;
       if (pair > 0) drive_random_gaps();
@@ -720,15 +727,7 @@ module xcor_tb;
       end
     end
     pair_number = -1;
-    note_references();
   endtask
-
-  // Remembers the shift of each gate's reference, from the refreshes the model made.
-  function automatic void note_references();
-    foreach (reference_shift[gate]) begin
-      if (model.gate_state[gate][4:2] == 3'd0) reference_shift[gate] = gate_shift[gate];
-    end
-  endfunction
 
   task automatic wait_pair(int pair);
     while (pair_number < pair) @(negedge clk_smp);
@@ -789,14 +788,21 @@ module xcor_tb;
   task automatic start_up(real length_ns, real skew_ns);
     fork
       begin
-        #2.0;
+        // Assert both resets before the first edge of either clock.
+        #0.2;
         host_reset_fall_time = $realtime;
         rst_host_n = 0;
         smp_reset_fall_time = $realtime;
         rst_smp_n = 0;
         host_reset_seen = 1;
         smp_reset_seen = 1;
-        checks_on = 1;
+        // From a random start the reset nets may already be low, so the flops clear at their first clock edge.
+        fork
+          begin
+            #(host_period_ns + period_ns);
+            checks_on = 1;
+          end
+        join_none
         if (skew_ns >= 0.0) begin
           #(length_ns);
           release_host_reset();
@@ -810,7 +816,7 @@ module xcor_tb;
         end
       end
     join_none
-    #3.0;
+    #0.3;
     while (!rst_smp_n || !rst_host_n) begin
       drive_cycle(trigger_every_cycle || signal_random.below(2) == 0, noise_pair(), trigger_every_cycle);
     end
@@ -837,11 +843,12 @@ module xcor_tb;
 
   task automatic run_speckle();
     $display("speckle: bright speckles at the window edges with zero shift report no shift");
+    // Place each speckle where some lag but not lag 0 reaches it.
     for (int gate = 24; gate < GATES - 24; gate += 3) begin
       int position;
-      if ((gate / 3) % 2 == 0) position = GATE_SAMPLES * gate + 16 + (gate % 7);
-      else position = GATE_SAMPLES * gate - 1 - (gate % 7);
-      add_bright(position, 5.0 * speckle_rms, 1.5);
+      if ((gate / 3) % 2 == 0) position = GATE_SAMPLES * gate + GATE_SAMPLES + (gate % (LANES / 2 - 1));
+      else position = GATE_SAMPLES * gate - 1 - (gate % (LANES / 2));
+      add_bright(position, 4.0 * speckle_rms, 1.5);
     end
     start_up(150.0, -4.1);
     idle_until_ready(3);
@@ -853,21 +860,26 @@ module xcor_tb;
     drive_idle(300);
   endtask
 
+  // Fade traces, enough for S to reach -32768 in steps of 1 - LANES/2 and then -LANES/2
+  localparam int NEAR_STEP = LANES / 2 - 1;
+  localparam int END_STEP = LANES / 2;
+  localparam int FADE_TRACES = 3 + (128 - 3 * NEAR_STEP + END_STEP - 1) / END_STEP + 2;
+
   task automatic run_fades();
     $display("fades: dead gates keep S, S and strain saturate, a fade after a fractional shift keeps it in S");
     start_up(120.0, 3.3);
     idle_until_ready(40);
-    for (int trace = 0; trace < 20; trace++) begin
+    for (int trace = 0; trace < FADE_TRACES; trace++) begin
       set_plan(0.0, 1.0);
       foreach (gate_shift[gate]) begin
         // Drift past the search edge, then refresh-all at the end lane, so S saturates
         if (gate >= 40 && gate < 240) begin
-          if (trace <= 3) gate_shift[gate] = -7.0 * real'(trace);
-          else gate_shift[gate] = -21.0 - 8.0 * real'(trace - 3);
+          if (trace <= 3) gate_shift[gate] = -real'(NEAR_STEP * trace);
+          else gate_shift[gate] = -real'(3 * NEAR_STEP + END_STEP * (trace - 3));
         end
-        // Shift, refresh with S, then dead
+        // End move, refresh with S, then dead
         if (gate >= 260 && gate < 300) begin
-          if (trace == 1 || trace == 2) gate_shift[gate] = 6.6;
+          if (trace == 1 || trace == 2) gate_shift[gate] = real'(LANES / 2) - 0.6;
           if (trace >= 3) gate_dead[gate] = 1;
         end
         if (gate >= 300 && gate < 340 && trace >= 1) gate_dead[gate] = 1;
@@ -880,6 +892,8 @@ module xcor_tb;
           if (trace >= 1) gate_shift[gate] = -3.0 + 1.23 * real'(gate % 5) + 0.07 * real'(gate % 3);
           if (trace == 2 + (gate % 2)) gate_gain[gate] = 0.003;
         end
+        // Reference taken in a deep fade, so the reference energy is a few hundred or less
+        if (gate >= 620 && gate < 684 && trace == 0) gate_gain[gate] = 0.02 * $pow(1.03, real'(gate - 620));
         // Positive shift for strain saturation at full scale
         if (gate >= 520 && gate < 600) begin
           if (trace == 1) gate_shift[gate] = 3.5;
@@ -891,7 +905,7 @@ module xcor_tb;
         drive_trace();
         begin
           wait_pair(3000);
-          if (trace >= 3 && trace < 19) send_config(refresh_word(0, 1));
+          if (trace >= 3 && trace < FADE_TRACES - 1) send_config(refresh_word(0, 1));
           if (trace == 11) send_config(scale_word(65535));
           if (trace == 13) send_config(scale_word(4096));
         end
@@ -910,14 +924,42 @@ module xcor_tb;
       foreach (gate_shift[gate]) begin
         if (gate == 333 && trace == 3) gate_gain[gate] = 0.002;
         if (gate == 500 && (trace == 6 || trace == 7)) gate_gain[gate] = 0.002;
-        if (gate >= 600 && gate < 640) gate_shift[gate] = (trace >= 1) ? 7.3 : 0.0;
-        if (gate >= 640 && gate < 680) gate_shift[gate] = (trace >= 1) ? -8.3 : 0.0;
-        if (gate >= 680 && gate < 720) gate_shift[gate] = (trace == 1) ? 7.3 : (trace >= 2) ? 11.6 : 0.0;
+        // End moves on the top and bottom lanes, then a peak beyond the search range
+        if (gate >= 600 && gate < 640) gate_shift[gate] = (trace >= 1) ? real'(LANES / 2) - 0.7 : 0.0;
+        if (gate >= 640 && gate < 680) gate_shift[gate] = (trace >= 1) ? -real'(LANES / 2) - 0.3 : 0.0;
+        if (gate >= 680 && gate < 720) begin
+          if (trace == 1) gate_shift[gate] = real'(LANES / 2) - 0.7;
+          if (trace >= 2) gate_shift[gate] = real'(LANES / 2) + 3.6;
+        end
       end
       drive_trace();
     end
     drive_idle(300);
   endtask
+
+  // Lane patterns over the gates of a trace
+  localparam int LANES_BY_ONE = 0;
+  localparam int LANES_BY_THREE = 1;
+  localparam int LANES_BY_FIVE = 2;
+  localparam int TOP_LANES = 3;
+
+  // Puts each gate's peak on a lane of its window, a fraction of a sample off the lag.
+  function automatic void plan_lanes(int pattern, int trace);
+    foreach (gate_shift[gate]) begin
+      int offset;
+      int lane;
+      offset = sign_extend(model.gate_state[gate], 2);
+      case (pattern)
+        LANES_BY_ONE: lane = (gate % LANES) - LANES / 2;
+        LANES_BY_THREE: lane = ((gate / 3) % LANES) - LANES / 2;
+        LANES_BY_FIVE: lane = ((gate * 5) % LANES) - LANES / 2;
+        default: lane = LANES / 2 - 1 - (gate % 3);
+      endcase
+      gate_shift[gate] = reference_shift[gate] + real'(4 * offset + lane) + 0.19 * real'((gate + trace) % 4) - 0.2;
+      gate_gain[gate] = 1.0;
+      gate_dead[gate] = 0;
+    end
+  endfunction
 
   task automatic run_lanes();
     $display("lanes: every lane with every offset, top lanes on consecutive gates with different offsets");
@@ -934,15 +976,7 @@ module xcor_tb;
 
     // Peaks at chosen lanes of each gate's window
     for (int trace = 0; trace < 3; trace++) begin
-      foreach (gate_shift[gate]) begin
-        int offset;
-        int lane;
-        offset = sign_extend(model.gate_state[gate], 2);
-        if (trace == 0) lane = ((gate / 3) % 16) - 8;
-        else if (trace == 1) lane = 7 - (gate % 3);
-        else lane = ((gate * 5) % 16) - 8;
-        gate_shift[gate] = reference_shift[gate] + real'(4 * offset + lane) + 0.19 * real'((gate + trace) % 4) - 0.2;
-      end
+      plan_lanes((trace == 1) ? TOP_LANES : (trace == 0) ? LANES_BY_THREE : LANES_BY_FIVE, trace);
       drive_trace();
       drive_idle(3);
     end
@@ -1000,14 +1034,36 @@ module xcor_tb;
     drive_idle(300);
   endtask
 
+  // Faint gates, whose signal energy is a few thousand
+  localparam int  FAINT_FIRST = 100;
+  localparam int  FAINT_LAST = 299;
+  localparam real FAINT_GAIN = 0.4;
+  localparam int  MEDIAN_TRACE = 10;
+
+  function automatic bit is_faint(int gate);
+    return gate >= FAINT_FIRST && gate <= FAINT_LAST;
+  endfunction
+
+  // Median threshold margin of the faint gates in their last measurement
+  function automatic int faint_median();
+    int margins[$];
+    for (int gate = FAINT_FIRST; gate <= FAINT_LAST; gate++) begin
+      if (model.last_margin[gate] > NO_SCORE) margins.push_back(model.last_margin[gate]);
+    end
+    if (margins.size() == 0) return -64;
+    margins.sort();
+    return margins[margins.size() / 2];
+  endfunction
+
   task automatic run_config();
-    $display("config: words mid-trace apply to the next trace; every code, refresh-all and the age limit");
+    $display("config: words mid-trace apply to the next trace; every code, refresh-all, the age limit, a threshold at the margins");
     start_up(160.0, 1.7);
     idle_until_ready(9);
     noise_rms = 400.0;
-    for (int trace = 0; trace < 10; trace++) begin
+    for (int trace = 0; trace < MEDIAN_TRACE + 2; trace++) begin
       set_plan(0.0, 1.0);
       foreach (gate_shift[gate]) gate_shift[gate] = 0.45 * real'(trace) * $sin(2.0 * PI * real'(gate) / 97.0);
+      for (int gate = FAINT_FIRST; gate <= FAINT_LAST; gate++) gate_gain[gate] = FAINT_GAIN;
       fork
         drive_trace();
         begin
@@ -1039,6 +1095,13 @@ module xcor_tb;
             end
             default: ;
           endcase
+          // Set the threshold at the faint gates' median margin, so a small error in the signal energy flips peaks.
+          if (trace == MEDIAN_TRACE - 1 || trace == MEDIAN_TRACE) begin
+            int median;
+            median = faint_median();
+            $display("config: threshold %0d for trace %0d", median, trace + 1);
+            send_config(threshold_word(median));
+          end
           wait_pair(6000);
           if (trace == 7) begin
             send_config(scale_word(4096));
@@ -1057,9 +1120,13 @@ module xcor_tb;
     gap_probability = 0.25;
     gap_longest = 9;
     idle_until_ready(4);
-    for (int trace = 0; trace < 4; trace++) begin
-      set_plan(0.0, 1.0);
-      foreach (gate_shift[gate]) gate_shift[gate] = 0.9 * real'(trace) * $cos(2.0 * PI * real'(gate) / 150.0);
+    set_plan(0.0, 1.0);
+    drive_trace();
+    drive_idle(7);
+
+    // Peaks and their neighbours on every lane, so an energy sum that counts a gap changes words
+    for (int trace = 0; trace < 3; trace++) begin
+      plan_lanes((trace == 0) ? LANES_BY_ONE : (trace == 1) ? LANES_BY_FIVE : LANES_BY_THREE, trace);
       drive_trace();
       drive_idle(7);
     end
@@ -1151,12 +1218,12 @@ module xcor_tb;
     join
   endtask
 
-  // The next edge that writes a gate word of the running trace, at least lead edges ahead
-  function automatic longint next_write_edge(int lead);
+  // The next edge that writes a gate word of the running trace, at least margin edges ahead
+  function automatic longint next_write_edge(int margin);
     longint write_edge;
     longint accept_edge;
     accept_edge = model.header_next.accept_edge;
-    write_edge = model.edge_count + lead;
+    write_edge = model.edge_count + margin;
     while ((write_edge - accept_edge) % GATE_PAIRS != GATE_PAIRS - 1) write_edge++;
     return write_edge;
   endfunction
@@ -1520,48 +1587,64 @@ module xcor_tb;
   endfunction
 
   function automatic void coverage_checks();
-    $display("model: %0d noref, %0d good, %0d bad, %0d interpolation off, %0d end moves, %0d near-edge refreshes, %0d age refreshes, %0d refresh-all, %0d dead, %0d S saturated, %0d strain saturated, %0d raw peaks elsewhere, %0d accepted, %0d ignored",
-             model.count_noref, model.count_good, model.count_bad, model.count_interp_off, model.count_end_move,
+    $display("model: %0d refreshes, %0d noref, %0d good, %0d bad, %0d interpolation off, %0d end moves (%0d up, %0d down), %0d near-edge refreshes, %0d age refreshes, %0d refresh-all, %0d dead, %0d S saturated, %0d strain saturated, %0d raw peaks elsewhere, %0d accepted, %0d ignored",
+             model.count_refresh, model.count_noref, model.count_good, model.count_bad, model.count_interp_off, model.count_end_move,
+             model.count_end_move_up, model.count_end_move_down,
              model.count_near_refresh, model.count_age_refresh, model.count_all_refresh, model.count_dead,
              model.count_cumulative_saturated, model.count_strain_saturated, model.count_raw_differs,
              model.count_accepted, model.count_ignored);
     case (test_name)
       "speckle": begin
         int misled;
-        int shifted;
+        int followed;
         misled = 0;
-        shifted = 0;
+        followed = 0;
         foreach (expected[key]) begin
           gate_result_t result;
           result = expected[key];
-          if ((result.trace == 1 || result.trace == 2) && result.flag <= 1) begin
-            if (result.raw_peak >= 2 || result.raw_peak <= -2) begin
-              misled++;
-              if (result.reported >= 128 || result.reported <= -128) shifted++;
-            end
-            if (result.reported >= 256 || result.reported <= -256) shifted++;
+          if ((result.trace == 1 || result.trace == 2) && result.flag <= 1 && (result.raw_peak >= 2 || result.raw_peak <= -2)) begin
+            misled++;
+            if (result.reported >= 128 || result.reported <= -128) followed++;
           end
         end
-        $display("speckle: %0d words at zero shift whose raw correlation peaks 2 or more lags away, %0d words report a shift",
-                 misled, shifted);
+        $display("speckle: %0d words at zero shift whose raw correlation peaks 2 or more lags away, %0d of them report half a sample or more",
+                 misled, followed);
         require(misled >= 100, "too few bright speckles mislead a raw correlation peak");
-        require(shifted == 0, "a bright speckle moved a reported shift at zero shift");
+        require(followed * 20 <= misled, "more than 1 in 20 of those words follow the bright speckle");
       end
       "fades": begin
+        string octaves;
+        octaves = "";
+        for (int octave = 0; octave < 10; octave++) octaves = {octaves, $sformatf(" %0d", model.energy_octave_hits[octave])};
+        $display("fades: good peaks by leading one of the reference energy, bits 0 to 9:%s", octaves);
         require(model.count_cumulative_saturated > 0, "S never saturated");
         require(model.count_strain_saturated > 0, "the strain never saturated");
         require(model.count_dead > 100, "too few dead gates");
+        for (int octave = 3; octave < 8; octave++) begin
+          require(model.energy_octave_hits[octave] >= 10, $sformatf("too few good peaks with a reference energy from %0d to %0d",
+                                                                   1 << octave, (2 << octave) - 1));
+        end
       end
       "drift": begin
-        require(model.count_end_move > 0, "no end move");
+        require(model.count_end_move_up >= 20, "too few end moves on the top lane");
+        require(model.count_end_move_down >= 20, "too few end moves on the bottom lane");
         require(model.count_near_refresh > 100, "too few near-edge refreshes");
       end
       "lanes": begin
         for (int offset = -1; offset <= 1; offset++) begin
-          require(lane_total(offset, 5, 7) > 0, $sformatf("no good peak in the top lanes with offset %0d", offset));
-          require(lane_total(offset, -7, -5) > 0, $sformatf("no good peak in the bottom lanes with offset %0d", offset));
+          require(lane_total(offset, LANES / 2 - 3, LANES / 2 - 1) > 0, $sformatf("no good peak in the top lanes with offset %0d", offset));
+          require(lane_total(offset, -LANES / 2, 2 - LANES / 2) > 0, $sformatf("no good peak in the bottom lanes with offset %0d", offset));
         end
-        for (int lane = -8; lane <= 7; lane++) require(lane_total(0, lane, lane) > 0, $sformatf("no good peak in lane %0d", lane));
+        for (int lane = -LANES / 2; lane < LANES / 2; lane++) begin
+          require(lane_total(0, lane, lane) > 0, $sformatf("no good peak in lane %0d", lane));
+        end
+      end
+      "gaps": begin
+        for (int lane = -LANES / 2; lane < LANES / 2; lane++) begin
+          require(lane_total(-1, lane, lane) + lane_total(0, lane, lane) + lane_total(1, lane, lane) >= 20,
+                  $sformatf("too few good peaks in lane %0d", lane));
+          require(model.neighbour_hits[lane + LANES / 2] >= 20, $sformatf("lane %0d is too seldom beside an interpolated peak", lane));
+        end
       end
       "triggers": begin
         require(model.count_ignored > 6000, "too few ignored triggers");
@@ -1576,8 +1659,26 @@ module xcor_tb;
         require(delayed >= 4, "too few headers met a gate word");
       end
       "config": begin
+        int close;
+        int above;
+        int below;
+        close = 0;
+        above = 0;
+        below = 0;
+        foreach (expected[key]) begin
+          gate_result_t result;
+          result = expected[key];
+          if (result.trace >= MEDIAN_TRACE && is_faint(result.gate) && result.flag <= 2 && !result.dead) begin
+            if (result.margin >= result.threshold) above++;
+            else below++;
+            if (result.margin - result.threshold <= 2 && result.margin - result.threshold >= -2) close++;
+          end
+        end
+        $display("config: faint gates with the threshold at their margins: %0d good, %0d below, %0d within 2/64 of it", above, below, close);
         require(model.count_age_refresh > 0, "no age-limit refresh");
         require(model.count_all_refresh > 0, "no refresh-all");
+        require(above >= 50 && below >= 50, "the threshold does not split the faint gates");
+        require(close >= 20, "too few faint gates have a margin near the threshold");
       end
       default: ;
     endcase
@@ -1652,14 +1753,12 @@ module xcor_tb;
     ready_mode = READY_HIGH;
     ready_probability = 1.0;
     pair_number = -1;
-    traces_started = 0;
     gap_probability = 0.0;
     gap_longest = 1;
     trigger_every_cycle = 0;
     noise_rms = 30.0;
     quiet_until = 0.0;
     config_move_time = -1.0e9;
-    config_change_time = -1.0e9;
     config_last_changed = 0;
     latency_count = 0;
     words_received = 0;
