@@ -383,3 +383,65 @@ clocks are asynchronous and every crossing goes through ``xcor_sync``. In mode
 the reset synchronizers pass the reset pins. There are 8 scan chains, 7 on
 ``clk_smp`` and 1 on ``clk_host``, inserted after the floorplan and stitched
 by location after global placement.
+
+Floorplan
+~~~~~~~~~
+
+The core is sized from the synthesized netlist: 267,434 um2 of standard cells
+(12 lanes, before scan) and 2,276,308 um2 for the eight SRAMs at 46% make
+5.53 mm2. At 1.5:1 that would be 2880 um wide, but a row of four SRAMs
+(683.1 um each) with five 50 um gaps needs 2983 um, so the row sets the width
+and the core is 2983.6 x 1852.3 um (1.61:1). The die adds a 10 um margin on
+every side.
+
+================== ========================================= ==============
+row                west to east                              orientation
+================== ========================================= ==============
+north, 50 um below REF0, REF1, REF2, GS_EVEN                 MX, read edge
+the core top                                                 facing south
+south, 50 um above REF3, REF4, REF5, GS_ODD                  R0, read edge
+the core bottom                                              facing north
+================== ========================================= ==============
+
+The SRAMs' top edges sit 0.8 um above a multiple of 6.9 um, where the router
+reaches their pins cleanly. Each SRAM has a 10 um hard halo, and the gaps
+between them carry soft blockages, so that logic stays out of the channels
+that about 40 nets of each SRAM use to reach its outer edge. The central
+channel (919 um high) holds the logic from west to east: the input stage at
+the west pins, the window, bank mux and lanes between the reference banks,
+the estimator and gate control toward the gate-state banks, and the host port
+at the east pins.
+
+Pins: ``smp_*`` on the west edge, ``host_*``, ``clk_host`` and
+``rst_host_n`` on the east edge, ``clk_smp`` and ``rst_smp_n`` on the north
+edge at the northeast corner, and the test ports on the south edge, each
+``scan_in[k]`` and ``scan_out[k]`` pair at the mouth of a gap. Signals route
+on met1 to met4.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps
+(1.6 um wide, 27.1 um pitch), and met5 straps over the SRAMs drop onto their
+met4 ``vccd1`` and ``vssd1`` pins. The block's supply pins are its met5
+straps; the rest of met5 is left to the top level.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The tightest paths at ss, with 5% derates and the SRAM's typical view derated
+by 10% (so these are estimates):
+
+=============================== ================================ =============================
+path                            budget                           plan
+=============================== ================================ =============================
+reference read, clk1 fall to    6.25 ns less 0.375 ns            SRAM clock-to-output 0.58,
+next-window register                                             about 1.4 mm of wire, six-way
+                                                                 mux; helped by the REF clock
+                                                                 offset of the skew schedule
+gate-state register to the      12.5 ns less 0.375 ns and the    offset add and decode about
+reference address pins          SRAM setup                       2.8 ns, 2.6 mm of wire
+lane input to ``C(k)``          12.5 ns less 0.375 ns            8x8 product, then accumulate,
+                                                                 in two stages
+one filter or estimator stage   12.5 ns less 0.375 ns            at most about 8 ns of logic
+=============================== ================================ =============================
