@@ -32,6 +32,7 @@ $(SRAM_FLOW_LIB): $(SRAM_KIT_LIB)
 # Stages
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 
 # Sign-off runs
 SIGNOFF := signoff
@@ -43,13 +44,13 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-signoff-early: build/place/xcor.def
+signoff-early: build/place/xcor.def $(SRAM_ANTENNA_LEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early build/place/xcor.def --out build/signoff/early
 
-signoff-full:
+signoff-full: finish $(SRAM_ANTENNA_LEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
 # Groups
 .PHONY: ci signoff
 ci: signoff-function synth eqcheck check-log-bad signoff-early
-signoff: synth eqcheck
+signoff: synth eqcheck backend signoff-full

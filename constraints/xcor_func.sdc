@@ -64,8 +64,7 @@ set_output_delay {*}$host_clock -min 0.0 [get_ports {scan_out[7]}]
 # Leave scan_in untimed here. With scan_en low no flop loads it, though the cells' Liberty times their scan input
 # whatever scan_en holds.
 set_false_path -from [get_ports {scan_in[*]}]
-# Leave scan_out untimed here, because the tester reads it only in scan shift.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out needs no exception here: each chain end is gated with scan_en, which is 0 in this mode.
 
 # Clock crossings
 # Bound every path from clk_smp to clk_host to one clk_smp period and drop its hold check. Each ends at a

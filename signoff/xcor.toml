@@ -9,6 +9,8 @@ gds = "build/final/xcor.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# The kit's LEF states no gate area on the SRAM inputs; this run-time copy adds 0.06 um2 to each, as the router saw.
+lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef"
 
 [[timing.port]]
 name = "smp_*"
@@ -49,3 +51,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_config_fifo.read_gray", "u_host.u_config_fifo.write_gray", "u_host.u_strain_fifo.read_gray", "u_host.u_strain_fifo.write_gray"]
+stages = 4
+reason = "Gray-coded FIFO pointers, each through four flops, two more than the other domain's reset indication"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_strain_fifo.gen_entry[*].word_q"]
+to = ["u_host.u_strain_fifo.read_data"]
+reason = "strain FIFO entries, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_config_fifo.gen_entry[*].word_q"]
+to = ["u_host.u_config_fifo.read_data"]
+reason = "configuration FIFO entries, read only once the synchronized write pointer shows them written"
+
+[[allow]]
+what = "unread_input"
+names = ["host_in_data[16]", "host_in_data[17]", "host_in_data[18]", "host_in_data[19]", "host_in_data[20]", "host_in_data[21]", "host_in_data[22]", "host_in_data[23]", "host_in_data[24]", "host_in_data[25]", "host_in_data[26]", "host_in_data[27]"]
+reason = "configuration words carry their setting code in bits 31:28 and their value in bits 15:0; bits 27:16 have no meaning"
