@@ -33,6 +33,7 @@ $(SRAM_FLOW_LIB): $(SRAM_KIT_LIB)
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include scripts/checks.mk
 
 # Sign-off runs
 SIGNOFF := signoff
@@ -52,5 +53,5 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 
 # Groups
 .PHONY: ci signoff
-ci: signoff-function synth eqcheck check-log-bad signoff-early
-signoff: synth eqcheck backend signoff-full
+ci: signoff-function synth eqcheck check-log-bad signoff-early xstate xstate-bad
+signoff: synth eqcheck backend scan-shift scan-shift-bad xstate xstate-bad signoff-full

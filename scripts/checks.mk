@@ -1,0 +1,49 @@
+# Scan shift and reset checks
+
+include tools/sim_checks.mk
+
+CHECKS_DIR := build/checks
+CHECK_NETLIST ?= build/final/xcor.v
+CHECK_CHAINS ?= build/place/scan_chains.txt
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_shift_bad
+XSTATE_BAD_DIR := $(CHECKS_DIR)/xstate_bad
+
+.PHONY: checks scan-shift scan-shift-bad xstate xstate-bad
+checks: scan-shift scan-shift-bad xstate xstate-bad
+
+# Scan shift on the final netlist
+# The layout is not a prerequisite, so that these targets never start the backend. Run them after finish.
+scan-shift: tests/scan_shift_tb.sv scripts/scan_shift.sh $(CHECK_SIMULATE_INPUTS)
+	$(CHECK_SIMULATE) scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_DIR)/scan_shift
+
+# Scan shift on a broken chain
+# Two links of chain 3 are swapped, so that chain alone must fail.
+scan-shift-bad: tests/cases/scan_swap_link.py tests/scan_shift_tb.sv scripts/scan_shift.sh \
+  $(CHECK_SIMULATE_INPUTS)
+	mkdir -p $(SCAN_BAD_DIR)
+	python3 tests/cases/scan_swap_link.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(SCAN_BAD_DIR)/xcor.v
+	if $(CHECK_SIMULATE) scripts/scan_shift.sh $(SCAN_BAD_DIR)/xcor.v $(CHECK_CHAINS) $(SCAN_BAD_DIR) \
+	  > $(SCAN_BAD_DIR)/run.log 2>&1; then \
+	  cat $(SCAN_BAD_DIR)/run.log; echo "scan-shift-bad: the shift check passed a broken chain"; exit 1; \
+	fi
+	grep -E '^chain [0-9]+ (PASS|FAIL)' $(SCAN_BAD_DIR)/run.log | sort -u
+	grep -q '^chain 3 FAIL' $(SCAN_BAD_DIR)/run.log
+	test $$(grep -E '^chain [0-9]+ PASS' $(SCAN_BAD_DIR)/run.log | sort -u | wc -l) -eq 7
+	@echo "scan-shift-bad: the shift check failed chain 3 as it should"
+
+# Reset check on the RTL
+xstate: design.json $(RTL_FILES) tests/xstate_tb.sv scripts/xstate.sh $(CHECK_SIMULATE_INPUTS)
+	$(CHECK_SIMULATE) scripts/xstate.sh . $(CHECKS_DIR)/xstate
+
+# Reset check on RTL with one reset removed
+xstate-bad: design.json $(RTL_FILES) tests/cases/xstate_reset_removed.py tests/xstate_tb.sv scripts/xstate.sh \
+  $(CHECK_SIMULATE_INPUTS)
+	rm -rf $(XSTATE_BAD_DIR)
+	python3 tests/cases/xstate_reset_removed.py $(XSTATE_BAD_DIR)/source
+	if $(CHECK_SIMULATE) scripts/xstate.sh $(XSTATE_BAD_DIR)/source $(XSTATE_BAD_DIR) \
+	  > $(XSTATE_BAD_DIR)/run.log 2>&1; then \
+	  cat $(XSTATE_BAD_DIR)/run.log; echo "xstate-bad: the reset check passed a flop without reset"; exit 1; \
+	fi
+	grep -E 'unknown control output' $(XSTATE_BAD_DIR)/run.log
+	grep -q 'samples with an unknown control output' $(XSTATE_BAD_DIR)/run.log
+	@echo "xstate-bad: the reset check failed as it should"
