@@ -33,6 +33,7 @@ $(SRAM_FLOW_LIB): $(SRAM_KIT_LIB)
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # Sign-off runs
@@ -54,4 +55,4 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 # Groups
 .PHONY: ci signoff
 ci: signoff-function synth eqcheck check-log-bad signoff-early xstate xstate-bad
-signoff: synth eqcheck backend scan-shift scan-shift-bad xstate xstate-bad signoff-full
+signoff: synth eqcheck backend scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad signoff-full
