@@ -50,7 +50,7 @@ signoff-early: build/place/xcor.def $(SRAM_ANTENNA_LEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early build/place/xcor.def --out build/signoff/early
 
 signoff-full: finish $(SRAM_ANTENNA_LEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record
 
 # Groups
 .PHONY: ci signoff

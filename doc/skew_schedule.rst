@@ -7,7 +7,9 @@ to the central channel and then west along the channel as one trunk. Local
 trees hang from taps on the trunk, and every SRAM clock pin has a branch of
 its own. The clock tree stage then applies the skew schedule below, which
 moves the read clocks of the SRAM banks early by fixed offsets. ``clk_host``
-gets its own tree, built by the tree builder from its port.
+gets its own tree, built by the tree builder from its port. Its clock gates
+are ``sky130_fd_sc_hd__sdlclkp_4``, since each drives the wire to the root of
+its gated tree.
 
 Trunk
 -----
@@ -15,8 +17,9 @@ Trunk
 The trunk runs at the median height of the flops, inside the channel, and
 reaches from the westmost to the eastmost flop. It is routed on met3 and met4
 with twice the width and spacing of those layers. Its repeaters are spread
-evenly along the path, at most 1,000 um apart, and the first one sits at the
-pin.
+evenly along the path, at most 700 um apart, and the first one sits at the
+pin. At 1,000 um the far taps of a segment saw a 0.69 ns transition at ss on
+extracted wires, over the SDC's 0.5 ns limit.
 
 ========================= ==============================================================
 part                      cells
@@ -84,15 +87,15 @@ The stage derives the schedule afresh on every run and writes it to
 ===== =============================== ========= ========== ========= =============================================
 group sinks                           direction offset, ns slacks, ns path that needs it
 ===== =============================== ========= ========== ========= =============================================
-REF   ``clk1`` of REF0 to REF5        early     0.65       1.31/2.79 reference read to the next-window register
-GS    ``clk1`` of GS_EVEN and GS_ODD  early     0.55       3.85/4.99 gate-state read to its register
-WIN   next-window registers           late      none       1.96      not needed: the read meets setup with REF
+REF   ``clk1`` of REF0 to REF5        early     0.75       1.27/2.80 reference read to the next-window register
+GS    ``clk1`` of GS_EVEN and GS_ODD  early     0.55       3.82/4.99 gate-state read to its register
+WIN   next-window registers           late      none       2.02      not needed: the read meets setup with REF
 ===== =============================== ========= ========== ========= =============================================
 
 The slacks are those of the read path and of the address path at zero offset.
 The offsets are set at ss. At ff every delay of the tree shrinks, so there an
 offset is held against its ss value scaled by the ratio of the mean flop
-arrivals at the two corners (0.41).
+arrivals at the two corners (0.40).
 
 Scan across skew groups
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,24 +134,35 @@ share the tree.
 =================================== ========= =========
 figure                              ss        ff
 =================================== ========= =========
-largest insertion delay, ns         3.70      1.61
-mean flop arrival, ns               3.52      1.44
-flop skew, ns                       0.29      0.33
-REF offset, ns (scheduled 0.65)     0.61-0.78 0.14-0.35
-GS offset, ns (scheduled 0.55)      0.77      0.44
-hold cells, share of cell area      0.18%     0.18%
+largest insertion delay, ns         3.79      1.59
+mean flop arrival, ns               3.60      1.42
+flop skew, ns                       0.44      0.37
+REF offset, ns (scheduled 0.75)     0.68-0.79 0.25-0.33
+GS offset, ns (scheduled 0.55)      0.49      0.29
+hold cells, share of cell area      0.24%     0.24%
 =================================== ========= =========
 
-At ff the scaled REF offset is 0.27 ns and the scaled GS offset 0.23 ns. The
-REF offsets are within tolerance at both corners. The GS pins come out about
-0.22 ns earlier than scheduled at both corners, so the GS items of the check
-fail. The router's own extraction of the same layout with the same rules,
-timed the same way, places them within 0.11 ns of the schedule (0.04 ns at
-ss), so the difference lies between the two extractors, and the stage balances
-on the router's estimates. The five farthest sinks
-at ss are the write clocks of REF0, REF3, REF1 and REF4 (3.66 to 3.70 ns) and a
-window register (3.63 ns). The SDCs set no slew limit on clock paths, so the
-slew item is reported as not applicable.
+At ff the scaled REF offset is 0.30 ns and the scaled GS offset 0.22 ns. Every
+offset is within 0.08 ns of its schedule at both corners. The five farthest
+sinks at ss are flops of the input stage at the west pins (3.79 ns). The SDCs
+set no slew limit on clock paths, so the slew item is reported as not
+applicable.
+
+Trim after routing
+~~~~~~~~~~~~~~~~~~
+
+The clock tree stage balances on the router's own estimates, and the router's
+own extraction disagrees with the kit's extractor and timer, which the clock
+check and sign-off use, by up to 0.2 ns at an SRAM clock pin. The ECO stage
+(``flow/eco.tcl``) therefore starts from arrivals that the open extractor and
+timer measure on the routed layout (``build/eco/arrivals.csv``). Every
+scheduled pin that misses its offset by more than 0.05 ns at ss or ff has its
+branch pads resized toward the offset, after which the changed nets are routed
+again. On the last run this moved REF2, REF5 and both GS pins, whose misses
+were 0.07 to 0.12 ns. The same stage gives a clock gate whose output misses
+the SDC's slew limit the strongest size, which on the last run moved the flops
+of two strain FIFO entries 0.14 ns earlier and widened the flop skew from
+0.31 to 0.44 ns at ss.
 
 To check a different schedule file, give it as ``SCHEDULE`` to
 ``scripts/clock_check.tcl``. ``make clock-check-bad`` moves the first group's

@@ -13,16 +13,18 @@ BACKEND_ENV = $(FLOW_ENV) FAST_LIB_FILES=$(FAST_LIB) SRAM_ANTENNA_LEF=$(SRAM_ANT
 # Stage folders
 CTS_DIR := build/cts
 ROUTE_DIR := build/route
+ECO_DIR := build/eco
 FINAL_DIR := build/final
 LAYOUT_PICTURE := doc/images/layout.png
 
-.PHONY: cts route finish clock-check clock-check-bad backend backend-always
+.PHONY: cts route eco finish clock-check clock-check-bad backend backend-always
 cts: $(CTS_DIR)/$(FLOW_DESIGN).odb
 route: $(ROUTE_DIR)/$(FLOW_DESIGN).odb
+eco: $(ECO_DIR)/$(FLOW_DESIGN).odb
 finish: $(FINAL_DIR)/$(FLOW_DESIGN).gds $(LAYOUT_PICTURE)
 backend: finish clock-check clock-check-bad
 
-$(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR):
+$(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR):
 	mkdir -p $@
 
 # SRAM LEF with antenna gate areas
@@ -54,9 +56,37 @@ $(ROUTE_DIR)/$(FLOW_DESIGN).odb: $(ROUTE_DIR)/inputs.sha
 	set -o pipefail; env $(BACKEND_ENV) CTS_ODB=$(CTS_DIR)/$(FLOW_DESIGN).odb RESULTS_DIR=$(ROUTE_DIR) \
 	  $(PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
+$(ROUTE_DIR)/$(FLOW_DESIGN).def: $(ROUTE_DIR)/$(FLOW_DESIGN).odb
+
+# Clock arrivals and parasitics of the routed layout
+# The open extractor and timer measure the routed layout as the clock check and sign-off do.
+MEASURE_ENV = TECH_LEF=$(FLOW_TECH_LEF) SC_LEF=$(FLOW_CELL_LEF) ADDITIONAL_LEFS=$(SRAM_ANTENNA_LEF) \
+  LIB_FILES=$(FLOW_SLOW_LIB) FAST_LIB_FILES=$(FAST_LIB) ADDITIONAL_LIBS=$(SRAM_FLOW_LIB) \
+  SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) RC_RULES_SLOW=$(RC_RULES_SLOW) RC_RULES_FAST=$(RC_RULES_FAST)
+
+$(ECO_DIR)/measure.sha: backend-always $(ROUTE_DIR)/$(FLOW_DESIGN).odb | $(ECO_DIR)
+	@scripts/stamp.sh $@ $(ROUTE_DIR)/$(FLOW_DESIGN).odb $(CTS_DIR)/skew_schedule.csv $(FUNC_SDC) $(SHIFT_SDC) \
+	  flow/timing.tcl flow/eco_measure.tcl
+
+$(ECO_DIR)/arrivals.csv: $(ECO_DIR)/measure.sha
+	set -o pipefail; env $(MEASURE_ENV) ROUTE_DEF=$(ROUTE_DIR)/$(FLOW_DESIGN).def SCHEDULE=$(CTS_DIR)/skew_schedule.csv \
+	  RESULTS_DIR=$(ECO_DIR) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/eco_measure.tcl 2>&1 | tee $(ECO_DIR)/measure.log
+
+# Slew repair, schedule trim and antenna margin on the routed layout
+$(ECO_DIR)/inputs.sha: backend-always $(ECO_DIR)/arrivals.csv | $(ECO_DIR)
+	@scripts/stamp.sh $@ $(ECO_DIR)/arrivals.csv $(ROUTE_DIR)/$(FLOW_DESIGN).odb $(FUNC_SDC) $(SHIFT_SDC) \
+	  flow/settings.tcl flow/timing.tcl flow/eco.tcl
+
+$(ECO_DIR)/$(FLOW_DESIGN).odb: $(ECO_DIR)/inputs.sha
+	set -o pipefail; env $(BACKEND_ENV) ROUTE_ODB=$(ROUTE_DIR)/$(FLOW_DESIGN).odb ECO_SPEF=$(ECO_DIR)/routed_ss.spef \
+	  ARRIVALS=$(ECO_DIR)/arrivals.csv SCHEDULE=$(CTS_DIR)/skew_schedule.csv RESULTS_DIR=$(ECO_DIR) \
+	  $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/$(FLOW_DESIGN).def: $(ECO_DIR)/$(FLOW_DESIGN).odb
+
 # Fill, final DEF and netlists
-$(FINAL_DIR)/$(FLOW_DESIGN).def: $(ROUTE_DIR)/$(FLOW_DESIGN).odb flow/finish.tcl | $(FINAL_DIR)
-	set -o pipefail; env $(BACKEND_ENV) ROUTE_ODB=$(ROUTE_DIR)/$(FLOW_DESIGN).odb RESULTS_DIR=$(FINAL_DIR) \
+$(FINAL_DIR)/$(FLOW_DESIGN).def: $(ECO_DIR)/$(FLOW_DESIGN).odb flow/finish.tcl | $(FINAL_DIR)
+	set -o pipefail; env $(BACKEND_ENV) ROUTE_ODB=$(ECO_DIR)/$(FLOW_DESIGN).odb RESULTS_DIR=$(FINAL_DIR) \
 	  $(PNR) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log
 
 # GDS and layout picture

@@ -104,8 +104,9 @@ proc inverting {master_name} {
 # Cells are spread evenly along the path, the first at its start, at most repeater_distance
 # apart. The first cell is first_master and the others master. With last set, one more goes near
 # the end, ahead of a lone far pin. The result lists each segment as its start distance in
-# microns, its net and whether the clock is inverted on it.
-set repeater_distance 1000.0
+# microns, its net and whether the clock is inverted on it. At 1,000 um the far taps of a
+# segment saw a 0.69 ns transition at ss in extracted timing, over the SDC's 0.5 ns.
+set repeater_distance 700.0
 proc buffer_path {input_net inverted path name first_master master {last 0}} {
   set total 0.0
   foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
@@ -419,6 +420,17 @@ puts "Clock: trunk of [llength $trunk_segments] segments, [llength $clock_cells]
 # Prepare the host clock
 set host_net [[$block findBTerm clk_host] getNet]
 lassign [collect_sinks $host_net] host_sinks host_macros host_gated
+
+# Strengthen the host clock gates
+# Each drives the wire to the root of its gated tree.
+set host_gate_cell sky130_fd_sc_hd__sdlclkp_4
+foreach net $host_gated {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster [$db findMaster $host_gate_cell]
+    }
+  }
+}
 
 # Build local trees
 set cluster_size 20

@@ -24,9 +24,21 @@ global_placement -timing_driven -density $place_density
 # Stitch scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Free the test controls
+# The SDC holds test_mode and scan_en constant, so the repair would leave their nets unbuffered, yet
+# sign-off holds their pins to the slew limit too. They are freed for the port buffers and the repair.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
+
+# Buffer the input ports
+buffer_ports -inputs
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# Hold the test controls again
+set_case_analysis 0 $test_controls
 
 # Legalize
 set_placement_padding -masters $padded_cells -left 1 -right 1
