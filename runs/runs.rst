@@ -14,7 +14,8 @@ r02   cfc4e55  placement    +1.247 func        0        n/a    n/a      n/a   46
 r03   cfc4e55  placement    +0.731 func        0        n/a    n/a      n/a   38,761 placed cells, 12 lanes
 r04   50307d0  sign-off     +0.898             0        +0.021 0        5      38,957 placed cells, 49.1%
 r05   (r04+)   ECO, subset  +1.171             0        +0.049 0        n/a    after the routed ECO stage
+r06   b8e0fb4  sign-off     +1.171             0        +0.049 0        5      39,404 placed cells, 49.2%
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
-``r04_routed_closure.rst`` (r04 and r05).
+``r04_routed_closure.rst`` (r04 and r05), ``r06_release_run.rst``.
