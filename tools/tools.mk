@@ -13,7 +13,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/xcor.v
 SYNTH_INPUTS = $(RTL_FILES) constraints/xcor_func.sdc /opt/signoff/sdc.tcl $(SRAM_FLOW_LIB) tools/synth.tcl
 
-.PHONY: synth sim eqcheck tools-always
+.PHONY: synth sim equivalence tools-always
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: tools-always $(SRAM_FLOW_LIB)
@@ -40,11 +40,11 @@ sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	done
 
 # Equivalence of the placed netlist
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR := build/equivalence
 EQUIV_LAYOUT ?= build/place/xcor.odb
 EQUIV_INPUTS = $(EQUIV_LAYOUT) $(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_FLOW_LIB) tools/eqcheck.sh
 
-eqcheck: $(EQUIV_DIR)/passed
+equivalence: $(EQUIV_DIR)/passed
 
 .SECONDEXPANSION:
 $(EQUIV_DIR)/inputs.sha: tools-always $$(EQUIV_LAYOUT) $(SYNTH_NETLIST)
