@@ -66,3 +66,7 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5660000
