@@ -69,4 +69,7 @@ set scan_out_gate sky130_fd_sc_hd__and2_2
 
 # Placement
 set place_density 0.50
-set padded_cells {sky130_fd_sc_hd__conb_1}
+# Tie cells and and2_0 keep a site free on each side. and2_0 has a poly-contact (npc) tab
+# 0.16 um inside its edge, so a neighbour whose npc reaches its own edge there breaks the
+# 0.27 um npc spacing rule; conb_1 does the same beside some cells.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
