@@ -374,9 +374,11 @@ set window_nets [lmap name [lsearch -all -inline -glob [dict keys $leaf_sinks] c
 # Build SRAM clock branches
 # Each SRAM clock pin gets a branch straight from the trunk, which no local tree touches. A tap
 # cell on the trunk drives a strong buffer beside it, and the delays go between the two, where
-# they neither load the trunk nor drive the long wire. Write clocks (clk0) sit at the outer
-# corners and get a second buffer near the pin; they are balanced to the flops. Read clocks
-# (clk1) face the channel, so their branches arrive early enough to be scheduled.
+# they neither load the trunk nor drive the long wire. Every branch gets a second buffer near
+# its pin, so that the long wire ends on a standard-cell input, where the router can repair its
+# antenna ratio, and the pin sees a short, sharp edge. Write clocks (clk0) sit at the outer
+# corners and are balanced to the flops. Read clocks (clk1) face the channel, so their branches
+# arrive early enough to be scheduled.
 set branches {}
 set branch_names {}
 foreach iterm $sram_sinks {
@@ -384,10 +386,9 @@ foreach iterm $sram_sinks {
   set pin_name [[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
   set name "clock_[string map {. _} [regsub {\.u_macro$} [$inst getName] {}]]_$pin_name"
-  set far [expr {$pin_name eq "clk0"}]
   lassign [trunk_net $x] source inverted
   set tap [add_clock_buffer ${name}_tap [dict get $tap_cells $inverted] $x $trunk_y $source]
-  set net [lindex [buffer_path $tap 0 [list $x $trunk_y $x $y] $name $trunk_buffer $branch_cell $far] end 1]
+  set net [lindex [buffer_path $tap 0 [list $x $trunk_y $x $y] $name $trunk_buffer $branch_cell 1] end 1]
   $iterm connect $net
   dict set branches [$inst getName]/$pin_name $iterm
   dict set branch_names [$inst getName]/$pin_name $name
@@ -949,6 +950,9 @@ dict for {group entry} $schedule {
     }
   }
 }
+
+# Report the SRAM input transitions on placement estimates
+report_sram_inputs cts ss_func $results/sram_inputs.csv
 
 # Write results
 write_db $results/$design_name.odb

@@ -24,6 +24,76 @@ global_placement -timing_driven -density $place_density
 # Stitch scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Drive far SRAM inputs from beside the pin
+# The SRAM inputs are small gates, so a long top-layer wire into one breaks the antenna side-area
+# rule, and met4, the top signal layer, leaves the router no jumper. Each address, select, mask
+# and data pin gets a buffer just outside the macro's halo next to the pin, held from repair. The
+# long wire then ends on the buffer's larger input and the pin sees a short, sharp edge. A
+# driver that starts near the pin is not enough, since timing repair moves and merges drivers
+# later (one moved 285 um). The pins are found on the macros, and constants are left alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc outside_macro {inst x y} {
+  set box [$inst getBBox]
+  set out [expr {round(($::macro_halo + $::sram_pin_gap) * $::dbu)}]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $out}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $out}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $out}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $out}]]]
+  set best {}
+  foreach {distance point} $edges {
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $point]
+    }
+  }
+  return [lindex $best 1]
+}
+set pin_buffers 0
+set pins_seen 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    incr pins_seen
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq {} || [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    lassign [outside_macro $inst $px $py] bx by
+    set pin [get_pins [list "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    insert_buffer -buffer_cell $sram_pin_buffer -load_pins $pin \
+      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+      -buffer_name sram_pin_buffer -net_name sram_pin_net
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$buffer getMaster] getName] ne $sram_pin_buffer} {
+      error "placement: no buffer drives [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr pin_buffers
+  }
+}
+puts "Placement: $pin_buffers of $pins_seen SRAM data, address and control pins driven from beside the pin, the rest tied"
+if {!$pin_buffers} {
+  error "placement: no SRAM input was given a buffer"
+}
+
 # Free the test controls
 # The SDC holds test_mode and scan_en constant, so the repair would leave their nets unbuffered, yet
 # sign-off holds their pins to the slew limit too. They are freed for the port buffers and the repair.

@@ -73,3 +73,7 @@ set place_density 0.50
 # 0.16 um inside its edge, so a neighbour whose npc reaches its own edge there breaks the
 # 0.27 um npc spacing rule; conb_1 does the same beside some cells.
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# SRAM input drivers
+set sram_pin_buffer sky130_fd_sc_hd__buf_4
+set sram_pin_gap 2.0

@@ -49,3 +49,56 @@ proc report_scenes {stage} {
       $wns $tns [llength $setup_ends] $whs $ths [llength $hold_ends]]
   }
 }
+
+# Report the SRAM input transitions
+# Each input pin of every macro is listed with its worst transition in one scene, and each pin
+# class (clocks, address, select, write enable, mask, data) with its worst pin. This is a report
+# for the design review's SRAM pin item; the limit itself is held by sign-off's electrical check.
+proc pin_class {pin_name} {
+  regsub {\[[0-9]+\]$} $pin_name {} base
+  regsub {[0-9]+$} $base {} class
+  return [expr {$class in {clk csb} ? $base : $class}]
+}
+proc report_sram_inputs {label scene csv} {
+  set rows {}
+  set worst [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      set name "[$inst getName]/$pin_name"
+      set pin [get_pins [list $name]]
+      if {$pin eq {}} {
+        error "timing: no pin $name"
+      }
+      with_output_to_variable text [list report_slews -scenes $scene -digits 4 $pin]
+      set values [regexp -all -inline {[0-9]+\.[0-9]+} [lrange $text 1 end]]
+      if {![llength $values]} {
+        error "timing: no transition at $name in $scene"
+      }
+      set slew [tcl::mathfunc::max {*}$values]
+      lappend rows [format "%s,%s,%.4f" $name [pin_class $pin_name] $slew]
+      set class [pin_class $pin_name]
+      if {![dict exists $worst $class] || $slew > [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $slew $name]
+      }
+    }
+  }
+  if {![llength $rows]} {
+    error "timing: no SRAM input pin found"
+  }
+  set out [open $csv w]
+  puts $out "# SRAM input transitions in $scene ($label), written by report_sram_inputs in flow/timing.tcl"
+  puts $out "pin,class,transition_ns"
+  puts $out [join [lsort $rows] \n]
+  close $out
+  foreach class [lsort [dict keys $worst]] {
+    lassign [dict get $worst $class] slew name
+    puts [format "SRAM inputs: %-9s %-6s worst %.3f ns at %s" $label $class $slew $name]
+  }
+}

@@ -298,6 +298,10 @@ foreach corner {ss ff} {
   }
 }
 
+# Report the SRAM input transitions on extracted wires at ss
+read_spef [file rootname $::env(CHECK_SPEF)]_ss.spef
+report_sram_inputs routed ss_func [file dirname $::env(CHECK_SPEF)]/sram_inputs.csv
+
 # Report the result
 if {$missed} {
   puts "Clock check: FAIL, $missed of $checked items over"
