@@ -12,6 +12,7 @@ foreach lib [concat $::env(LIB_FILES) $::env(FAST_LIB_FILES) $::env(ADDITIONAL_L
 read_db $::env(ROUTE_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set results $::env(RESULTS_DIR)
 file mkdir $results
 set start [clock seconds]
@@ -57,17 +58,13 @@ foreach line [lrange [split [string trim [read [open $::env(ARRIVALS)]]] \n] 1 e
 lassign [dict get $measured flops] base_slow base_fast
 
 # Find the pads of an SRAM clock branch
-# The delays sit between the branch's tap and its strong buffer, which is named ..._0.
+# The delays sit between the branch's tap and its strong buffer. The walk goes up from the pin
+# through the branch's buffers, whose names end in a number, collects the delays and stops at
+# the tap.
 proc branch_pads {pin_name} {
   set iterm [[$::block findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
-  set driver {}
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    }
-  }
   set pads {}
-  set net [[$driver findITerm A] getNet]
+  set net [$iterm getNet]
   while {1} {
     set source {}
     foreach other [$net getITerms] {
@@ -75,11 +72,19 @@ proc branch_pads {pin_name} {
         set source [$other getInst]
       }
     }
-    if {$source eq {} || ![string match *_delay_* [$source getName]]} {
+    if {$source eq {}} {
       break
     }
-    lappend pads $source
+    set name [$source getName]
+    if {[string match *_delay_* $name]} {
+      lappend pads $source
+    } elseif {![regexp {^clock_.*_[0-9]+$} $name]} {
+      break
+    }
     set net [[$source findITerm A] getNet]
+  }
+  if {![llength $pads]} {
+    puts "ECO: no pads found on the branch of $pin_name"
   }
   return $pads
 }
@@ -119,6 +124,77 @@ set pad_masters {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
 }
+# Resize pads toward a target
+proc resize_pads {pads pin target now} {
+  for {set round 0} {$round < 4} {incr round} {
+    set best {}
+    foreach pad $pads {
+      set kept [[$pad getMaster] getName]
+      foreach master $::pad_masters {
+        $pad swapMaster [$::db findMaster $master]
+        set tried [miss $pin $target]
+        if {$tried < $now - 0.005 && ($best eq {} || $tried < [lindex $best 2])} {
+          set best [list $pad $master $tried]
+        }
+      }
+      $pad swapMaster [$::db findMaster $kept]
+    }
+    if {$best eq {}} {
+      break
+    }
+    lassign $best pad master now
+    $pad swapMaster [$::db findMaster $master]
+    lappend ::trimmed [$pad getName]
+  }
+  return $now
+}
+
+# Add a pad to an early branch
+# Where every pad already has its slowest size, one more goes ahead of the branch's strong
+# buffer, beside it.
+proc add_pad {pin_name} {
+  set iterm [[$::block findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
+  set input {}
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^clock_.*_[0-9]+$} [[$driver getInst] getName]]
+    && ![string match *_delay_* [[$driver getInst] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+  }
+  if {$input eq {}} {
+    error "eco: no branch buffer drives $pin_name"
+  }
+  set strong [$input getInst]
+  lassign [$strong getLocation] x y
+  regsub {_[0-9]+$} [$strong getName] {} base
+  set held [$strong isDoNotTouch]
+  set net_held [[$input getNet] isDoNotTouch]
+  $strong setDoNotTouch 0
+  [$input getNet] setDoNotTouch 0
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [get_pins "[$strong getName]/A"] \
+    -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name ${base}_delay_eco -net_name ${base}_delay_eco
+  set pad [[[$input getNet] getFirstOutput] getInst]
+  $strong setDoNotTouch $held
+  [[$pad findITerm A] getNet] setDoNotTouch $net_held
+  puts "ECO: added [$pad getName] ahead of [$strong getName]"
+  return $pad
+}
+
+# Take an added pad out again
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  puts "ECO: took [$pad getName] out again"
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
 set trimmed {}
 foreach line [lrange [split [string trim [read [open $::env(SCHEDULE)]]] \n] 1 end] {
   lassign [split $line ,] group pattern offset direction
@@ -147,25 +223,17 @@ foreach line [lrange [split [string trim [read [open $::env(SCHEDULE)]]] \n] 1 e
     foreach pad $pads {
       $pad setDoNotTouch 0
     }
-    for {set round 0} {$round < 4} {incr round} {
-      set best {}
-      foreach pad $pads {
-        set kept [[$pad getMaster] getName]
-        foreach master $pad_masters {
-          $pad swapMaster [$db findMaster $master]
-          set tried [miss $pin $target]
-          if {$tried < $now - 0.005 && ($best eq {} || $tried < [lindex $best 2])} {
-            set best [list $pad $master $tried]
-          }
-        }
-        $pad swapMaster [$db findMaster $kept]
-      }
-      if {$best eq {}} {
+    set now [resize_pads $pads $pin $target $now]
+    for {set added 0} {$added < 2 && $now > $trim_tolerance && [arrival $pin] < [lindex $target 0]} {incr added} {
+      set pad [add_pad $name]
+      set tried [resize_pads [concat $pads [list $pad]] $pin $target [miss $pin $target]]
+      if {$tried >= $now - 0.005} {
+        remove_pad $pad
         break
       }
-      lassign $best pad master now
-      $pad swapMaster [$db findMaster $master]
+      lappend pads $pad
       lappend trimmed [$pad getName]
+      set now $tried
     }
     foreach pad $pads {
       $pad setDoNotTouch 1
@@ -259,10 +327,11 @@ proc route_detail {label} {
 set markers [route_detail eco]
 
 # Repair antennas with margin
-# The router's own check reads side-area ratios 2.8 to 4.5 times below sign-off's on met3 nets,
-# so the repair keeps 80% of every limit in hand. Its jumpers cannot help met4 wires into SRAM
-# pins, which read 8 times below.
-set antenna_margin 80
+# The router's own check counts 8.19 to 8.25 times less met4 wire than sign-off's check on the
+# same nets (gate areas and required ratios agree), so its met4 ratios read that much lower. A
+# margin m lowers its limit to (1 - m/100) times the rule, and m = 100 (1 - 1/8.25) = 87.9
+# brings that to sign-off's limit; 90 keeps another 18% in hand.
+set antenna_margin 90
 global_route -start_incremental
 repair_antennas -jumper_only -ratio_margin $antenna_margin
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $antenna_margin
