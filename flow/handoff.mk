@@ -16,6 +16,7 @@ HANDOFF_RC_ff_n40C_1v95 := min
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN)_$(corner).spef)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(FLOW_DESIGN).gds $(HANDOFF_DIR)/$(FLOW_DESIGN).lef $(HANDOFF_DIR)/$(FLOW_DESIGN).v \
+  $(HANDOFF_DIR)/$(FLOW_DESIGN)_power.v $(HANDOFF_DIR)/scan_chains.txt \
   $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(notdir $(FUNC_SDC)) $(HANDOFF_DIR)/$(notdir $(SHIFT_SDC))
 
 HANDOFF_ENV = TECH_LEF=$(FLOW_TECH_LEF) SC_LEF=$(FLOW_CELL_LEF) ADDITIONAL_LEFS=$(SRAM_ANTENNA_LEF) \
@@ -36,6 +37,10 @@ $(HANDOFF_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds | $(HANDOFF_D
 	cp $< $@
 $(HANDOFF_DIR)/$(FLOW_DESIGN).v: $(FINAL_DIR)/$(FLOW_DESIGN).v | $(HANDOFF_DIR)
 	cp $< $@
+$(HANDOFF_DIR)/$(FLOW_DESIGN)_power.v: $(FINAL_DIR)/$(FLOW_DESIGN).def | $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(FLOW_DESIGN)_power.v $@
+$(HANDOFF_DIR)/scan_chains.txt: $(PLACE_DIR)/$(FLOW_DESIGN).odb | $(HANDOFF_DIR)
+	cp $(PLACE_DIR)/scan_chains.txt $@
 $(HANDOFF_DIR)/$(notdir $(FUNC_SDC)): $(FUNC_SDC) | $(HANDOFF_DIR)
 	cp $< $@
 $(HANDOFF_DIR)/$(notdir $(SHIFT_SDC)): $(SHIFT_SDC) | $(HANDOFF_DIR)
@@ -74,6 +79,7 @@ handoff-check: $(HANDOFF_WORK)/checked
 
 $(HANDOFF_WORK)/checked: $(HANDOFF_FILES) $(FINAL_DIR)/$(FLOW_DESIGN).def scripts/check_handoff.tcl
 	rm -f $@
+	for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_VIEW=abstract \
 	  $(HANDOFF_OPENROAD) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/check_abstract.log
 	slower=; for corner in $(HANDOFF_CORNERS); do \

@@ -33,12 +33,13 @@ foreach net [list $power_net $ground_net] {
 }
 
 # Write the abstract
+# Every layer that the layout uses is obstructed over the whole block, so that the top level
+# routes no wire across the channel or over an SRAM on li1 to met4.
 set full_lef $::env(HANDOFF_WORK)/${design_name}_full.lef
-write_abstract_lef $full_lef
+write_abstract_lef -bloat_occupied_layers $full_lef
 
 # Free met5 for the top level
-# The writer bloats and merges the shapes of each layer, which joins the met5 straps into one
-# obstruction over the whole block. Signals are routed on met1 to met4 and the met5 shapes are the
+# The writer obstructs met5 over the whole block as well. Signals are routed on met1 to met4 and the met5 shapes are the
 # supply pins alone, so the met5 obstruction is dropped, and so are the well layers, which no
 # router reads.
 set dropped_layers {met5 nwell pwell}

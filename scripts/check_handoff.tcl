@@ -57,6 +57,33 @@ set supply_ports {VPWR VGND}
 set signal_ports [lsort [lmap name [dict keys $ports] { expr {$name in $supply_ports ? [continue] : $name} }]]
 puts [format "Handoff check: %s is %.2f x %.2f um with %d signal ports" [file tail $def_file] {*}$die [llength $signal_ports]]
 
+# Measure the area that a set of boxes covers
+# The boxes are cut into vertical strips at every edge, and each strip adds the merged length
+# of the boxes that span it.
+proc union_area {boxes} {
+  set xs [lsort -integer -unique [concat [lmap box $boxes { lindex $box 0 }] [lmap box $boxes { lindex $box 2 }]]]
+  set area 0.0
+  foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+    set spans [lsort -integer -index 0 [lmap box $boxes {
+      expr {[lindex $box 0] <= $x1 && [lindex $box 2] >= $x2 ? [list [lindex $box 1] [lindex $box 3]] : [continue]}
+    }]]
+    set length 0
+    set top {}
+    foreach span $spans {
+      lassign $span low high
+      if {$top eq {} || $low > $top} {
+        incr length [expr {$high - $low}]
+        set top $high
+      } elseif {$high > $top} {
+        incr length [expr {$high - $top}]
+        set top $high
+      }
+    }
+    set area [expr {$area + double($x2 - $x1) * $length}]
+  }
+  return $area
+}
+
 set view $::env(CHECK_VIEW)
 if {$view eq "abstract"} {
 
@@ -123,15 +150,26 @@ if {$view eq "abstract"} {
   }
 
   # Check the obstructions
+  # Each layer from li1 to met4 must be obstructed over at least 95% of the block, with the pin
+  # shapes making up the rest, so that the top level routes nothing across it.
   set blocked {}
+  set covered {}
   foreach box [$master getObstructions] {
     if {[$box getTechLayer] ne "NULL"} {
-      dict incr blocked [[$box getTechLayer] getName]
+      set layer [[$box getTechLayer] getName]
+      dict incr blocked $layer
+      dict lappend covered $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  foreach layer {met1 met2 met3 met4} {
+  set block_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  foreach layer {li1 met1 met2 met3 met4} {
     set count [expr {[dict exists $blocked $layer] ? [dict get $blocked $layer] : 0}]
-    item [expr {$count > 0}] lef/obstruction/$layer "$count shapes"
+    set area 0.0
+    if {$count} {
+      set area [union_area [dict get $covered $layer]]
+    }
+    item [expr {$count > 0 && $area >= 0.95 * $block_area}] lef/obstruction/$layer \
+      [format "%d shapes over %.1f%% of the block" $count [expr {100.0 * $area / $block_area}]]
   }
 
   # Check that met5 is free
