@@ -55,4 +55,4 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 # Groups
 .PHONY: ci signoff
 ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad
-signoff: synth equivalence backend scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad signoff-full
+signoff: synth equivalence backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad signoff-full

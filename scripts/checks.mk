@@ -47,3 +47,30 @@ xstate-bad: design.json $(RTL_FILES) tests/cases/xstate_reset_removed.py tests/x
 	grep -E 'unknown control output' $(XSTATE_BAD_DIR)/run.log
 	grep -q 'samples with an unknown control output' $(XSTATE_BAD_DIR)/run.log
 	@echo "xstate-bad: the reset check failed as it should"
+
+# Supply feed points
+# Sign-off feeds each supply at the ends of its met5 straps, as listed in signoff/power_sources.toml.
+# That file is written from the final layout by `make power-sources` and committed; the check
+# writes it again and fails where the committed list no longer matches the layout.
+POWER_SOURCES := signoff/power_sources.toml
+POWER_SOURCES_DIR := $(CHECKS_DIR)/power_sources
+
+.PHONY: power-sources power-sources-check power-sources-check-bad
+power-sources: scripts/power_sources.py
+	python3 scripts/power_sources.py build/final/xcor.def $(POWER_SOURCES)
+
+power-sources-check: scripts/power_sources.py build/final/xcor.def
+	mkdir -p $(POWER_SOURCES_DIR)
+	python3 scripts/power_sources.py build/final/xcor.def $(POWER_SOURCES_DIR)/power_sources.toml
+	diff $(POWER_SOURCES) $(POWER_SOURCES_DIR)/power_sources.toml
+	@echo "power-sources-check: $(POWER_SOURCES) matches the final layout"
+
+# A layout whose straps moved must fail the feed point check
+power-sources-check-bad: scripts/power_sources.py tests/cases/straps_shifted.def
+	mkdir -p $(POWER_SOURCES_DIR)
+	python3 scripts/power_sources.py tests/cases/straps_shifted.def $(POWER_SOURCES_DIR)/shifted.toml
+	sed -i 's|tests/cases/straps_shifted.def|build/final/xcor.def|' $(POWER_SOURCES_DIR)/shifted.toml
+	if diff -q $(POWER_SOURCES) $(POWER_SOURCES_DIR)/shifted.toml; then \
+	  echo "power-sources-check-bad: the check passed straps that moved"; exit 1; \
+	fi
+	@echo "power-sources-check-bad: the check failed as it should"

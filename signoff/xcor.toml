@@ -1,4 +1,4 @@
-include = "signoff/xcor.limits.toml"
+include = ["signoff/xcor.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
