@@ -74,3 +74,26 @@ power-sources-check-bad: scripts/power_sources.py tests/cases/straps_shifted.def
 	  echo "power-sources-check-bad: the check passed straps that moved"; exit 1; \
 	fi
 	@echo "power-sources-check-bad: the check failed as it should"
+
+# Pin table of the final layout
+# The layout is not a prerequisite here either. Run it after finish, and commit doc/pins.csv.
+PIN_TABLE_DEF ?= build/final/xcor.def
+PIN_TABLE_BAD_DIR := $(CHECKS_DIR)/pin_table_bad
+
+.PHONY: pin-table pin-table-bad
+pin-table: scripts/pin_table.py
+	python3 scripts/pin_table.py $(PIN_TABLE_DEF) doc/pins.csv
+
+# Pin table of a pin off the edge
+# smp_valid sits 5 um inside the west edge, so the table must refuse the layout and write nothing.
+pin-table-bad: scripts/pin_table.py tests/cases/pin_off_edge.def
+	rm -rf $(PIN_TABLE_BAD_DIR)
+	mkdir -p $(PIN_TABLE_BAD_DIR)
+	if python3 scripts/pin_table.py tests/cases/pin_off_edge.def $(PIN_TABLE_BAD_DIR)/pins.csv \
+	  > $(PIN_TABLE_BAD_DIR)/run.log 2>&1; then \
+	  cat $(PIN_TABLE_BAD_DIR)/run.log; echo "pin-table-bad: the table passed a pin off the edge"; exit 1; \
+	fi
+	cat $(PIN_TABLE_BAD_DIR)/run.log
+	grep -q '^pin_table: FAIL smp_valid .* on no side' $(PIN_TABLE_BAD_DIR)/run.log
+	test ! -e $(PIN_TABLE_BAD_DIR)/pins.csv
+	@echo "pin-table-bad: the table refused the pin off the edge, as it should"
