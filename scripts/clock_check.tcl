@@ -169,6 +169,10 @@ proc mean {values} {
 # At ff every delay of the tree shrinks, so the schedule's offsets, which are set at ss, are
 # held there scaled by the ratio of the mean arrivals of the flops outside the schedule.
 set base_ss {}
+set table_file [file dirname $::env(CHECK_SPEF)]/clock_arrivals.csv
+set table [open $table_file w]
+puts $table "# Clock arrivals on the routed layout, written by scripts/clock_check.tcl from [file tail $def_file]"
+puts $table "scene,kind,pin,arrival_ns,target_ns,miss_ns"
 foreach scene {ss_func ss_shift ff_func ff_shift} {
   if {$scene eq "ss_func"} {
     extract ss $::env(RC_RULES_SLOW)
@@ -188,6 +192,9 @@ foreach scene {ss_func ss_shift ff_func ff_shift} {
   foreach {name time} [lrange $ranked 0 9] {
     puts [format "      farthest %-48s %.3f ns" $name $time]
   }
+  foreach {name time} [lrange $ranked 0 9] {
+    puts $table [format "%s,farthest,%s,%.4f,%.1f,%.4f" $scene $name $time $insertion_limit [expr {max(0.0, $time - $insertion_limit)}]]
+  }
 
   # Check skew outside the schedule
   set base_times [lmap name $base_flops { dict get $times $name }]
@@ -197,6 +204,10 @@ foreach scene {ss_func ss_shift ff_func ff_shift} {
   item [expr {$latest - $earliest <= $skew_limit}] skew/$scene \
     [format "%d flops from %.3f to %.3f ns, skew %.3f ns, limit %.1f ns" [llength $base_flops] $earliest $latest \
       [expr {$latest - $earliest}] $skew_limit]
+  puts $table [format "%s,flop_mean,%d flops,%.4f,," $scene [llength $base_flops] $base]
+  puts $table [format "%s,flop_earliest,,%.4f,," $scene $earliest]
+  puts $table [format "%s,flop_latest,,%.4f,%.4f,%.4f" $scene $latest [expr {$earliest + $skew_limit}] \
+    [expr {max(0.0, $latest - $earliest - $skew_limit)}]]
   set by_time [lsort -real -stride 2 -index 1 [concat {*}[lmap name $base_flops { list $name [dict get $times $name] }]]]
   foreach {name time} [concat [lrange $by_time 0 5] [lrange $by_time end-5 end]] {
     puts [format "      flop %-52s %.3f ns" $name $time]
@@ -225,6 +236,8 @@ foreach scene {ss_func ss_shift ff_func ff_shift} {
       }
       if {[llength $names] <= 16} {
         puts [format "      %-3s %-48s arrival %.3f ns, offset %.3f ns" $group $name $time $realized]
+        set target [expr {$direction eq "early" ? $base - $wanted : $base + $wanted}]
+        puts $table [format "%s,%s,%s,%.4f,%.4f,%.4f" $scene $group $name $time $target [expr {$realized - $wanted}]]
       }
     }
     item [expr {abs($worst) <= $offset_tolerance}] offset/$group/$scene \
@@ -232,6 +245,8 @@ foreach scene {ss_func ss_shift ff_func ff_shift} {
         $offset $direction $wanted $worst_realized $worst_name $worst $offset_tolerance]
   }
 }
+
+close $table
 
 # Check hold buffer area
 set hold_names {}
@@ -301,6 +316,34 @@ foreach corner {ss ff} {
 # Report the SRAM input transitions on extracted wires at ss
 read_spef [file rootname $::env(CHECK_SPEF)]_ss.spef
 report_sram_inputs routed ss_func [file dirname $::env(CHECK_SPEF)]/sram_inputs.csv
+
+# Report the paths that set each offset
+# The read path leaves the group's read data pins within half a cycle, and the address path
+# reaches its read-port address and select pins within a full cycle, both in func at ss.
+proc worst_slack {args} {
+  set paths [find_timing_paths -scenes ss_func -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $paths]} {
+    error "clock check: no timed path for $args"
+  }
+  get_property [lindex $paths 0] slack
+}
+set table [open $table_file a]
+dict for {group names} $scheduled {
+  lassign [dict get $schedule $group] pins offset direction kind
+  if {$kind ne "macro"} {
+    continue
+  }
+  set instances [lmap name $names { file dirname $name }]
+  set read_pins [concat {*}[lmap inst $instances { get_pins $inst/dout1* }]]
+  set address_pins [concat {*}[lmap inst $instances { get_pins [list $inst/addr1* $inst/csb1] }]]
+  set read [worst_slack -through $read_pins]
+  set address [worst_slack -to $address_pins]
+  puts [format "Clock check: %-3s read path slack %.3f ns, address path slack %.3f ns at ss with the %.2f ns offset" \
+    $group $read $address $offset]
+  puts $table [format "ss_func,read_slack,%s,%.4f,," $group $read]
+  puts $table [format "ss_func,address_slack,%s,%.4f,," $group $address]
+}
+close $table
 
 # Report the result
 if {$missed} {
