@@ -12,9 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Hold test_mode high, which opens the clock gates and takes the reset pins around their synchronizers.
+# Hold test_mode high, which takes the reset pins around their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan_en high, which selects the scan input of every scan flop.
+# Hold scan_en high, which selects the scan input of every scan flop and opens the clock gates.
 set_case_analysis 1 [get_ports scan_en]
 
 # Derates
