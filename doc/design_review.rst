@@ -38,17 +38,20 @@ R10  The cell limit of 74,000 lets a netlist      minor    None: the ceiling is 
      twice the planned size pass.                          on purpose; size is held by LANES.
 R11  Read address bits 7 and 8 sit on the write   minor    Pin table corrected; 2.6 mm budgeted; gap    placed timing of the offset-add path;
      edge, so every read address crosses a gap.            tracks kept for about 40 nets per macro.     floorplan check of gap blockages
-R12  The SRAM pins' 0.04 ns transition limit is   minor    Strong driver at each pin, an SDC limit and  sign-off electrical check; own report of
-     met by no buffer at ss.                               a [[timing.macro_pin]] entry.                SRAM input transitions (clock tree stage)
+R12  The SRAM pins' 0.04 ns transition limit is   minor    A buffer beside every address, select,       sign-off electrical check; own report of
+     met by no buffer at ss.                               mask and data pin and a clock buffer 30 um   SRAM input transitions (clock tree stage
+                                                           before every SRAM clock pin, an SDC limit    and clock check)
+                                                           and a [[timing.macro_pin]] entry.
 R13  3 mW per SRAM is added to the Liberty power. minor    None: adding to Liberty's figure is never    sign-off ir check
                                                            kinder than the requirement.
 S1   One faded trace after a good shift of 1.75   serious  The state word keeps rem, the last good      run ``fades``
      samples lost the 1.75 from S for good.                shift minus 4o; a bad peak adds 4o + rem.
 S2   A reset of one domain could make the other   serious  Gray pointers pass four flops, the other     run ``resets`` (reset phase swept against
      pop a stale word from an empty FIFO when the          domain's reset two; the receiving side       both clocks)
-     reset was seen a cycle after the pointer.             clears and blocks on the synchronized reset.
+     reset was seen a cycle after the pointer.             clears and blocks on the synchronized
+                                                           reset.
 S3   A header in the register at the cycle of a   serious  A gate word is written at its fixed cycle    run ``headers`` (at least 4 headers meet
-     gate word's write dropped the gate word              whenever the FIFO has room; the header       a gate word's write cycle)
+     gate word's write dropped the gate word               whenever the FIFO has room; the header       a gate word's write cycle)
      although the FIFO had room.                           waits for the next free cycle.
 S4   A good peak on an end lane was refreshed     serious  End move: if o can move toward the peak,     run ``drift``
      with d = 0, leaving up to 0.5 sample in S             only o moves; the next trace interpolates

@@ -156,6 +156,15 @@ The score of lane ``k`` is ``L(k) = 2 lg(C(k)) - lg(Er(k))`` when
 as ``C(k)^2 / (Ex Er(k))`` does. The peak ``k*`` is the lag with the largest
 ``L``, the lowest ``k`` on a tie.
 
+The precision of ``lg()`` limits how finely the search tells neighbouring lags
+apart. One ``lg()`` differs from the exact ``64 log2(v)`` by -1.84 to +0.49,
+because the mantissa keeps six bits and the table is rounded, so the scores of
+two lags can move against each other by up to 7 units. Where a gate's samples
+change little across the gate, the exact score falls by less than that from
+the true lag to its neighbours, and the peak or the interpolated offset can
+then be wrong by half a sample or more. The energy floor and the lane count
+play no part in this.
+
 Interpolation
 ~~~~~~~~~~~~~
 
@@ -394,20 +403,21 @@ The core is sized from the synthesized netlist: 267,434 um2 of standard cells
 and the core is 2983.6 x 1852.3 um (1.61:1). The die adds a 10 um margin on
 every side.
 
-================== ========================================= ==============
-row                west to east                              orientation
-================== ========================================= ==============
-north, 50 um below REF0, REF1, REF2, GS_EVEN                 MX, read edge
-the core top                                                 facing south
-south, 50 um above REF3, REF4, REF5, GS_ODD                  R0, read edge
-the core bottom                                              facing north
-================== ========================================= ==============
+===================== ========================================= ==============
+row                   west to east                              orientation
+===================== ========================================= ==============
+north, 54.6 um        REF0, REF1, REF2, GS_EVEN                 MX, read edge
+below the core top                                              facing south
+south, 56.4 um        REF3, REF4, REF5, GS_ODD                  R0, read edge
+above the core bottom                                           facing north
+===================== ========================================= ==============
 
 The SRAMs' top edges sit 0.8 um above a multiple of 6.9 um, where the router
-reaches their pins cleanly. Each SRAM has a 10 um hard halo, and the gaps
+reaches their pins cleanly, so each row stands a little more than the 50 um
+edge space from the core edge. Each SRAM has a 10 um hard halo, and the gaps
 between them carry soft blockages, so that logic stays out of the channels
 that about 40 nets of each SRAM use to reach its outer edge. The central
-channel (919 um high) holds the logic from west to east: the input stage at
+channel (908 um between the SRAM rows) holds the logic from west to east: the input stage at
 the west pins, the window, bank mux and lanes between the reference banks,
 the estimator and gate control toward the gate-state banks, and the host port
 at the east pins.
@@ -422,7 +432,7 @@ Power grid
 ~~~~~~~~~~
 
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps
-(1.6 um wide, 27.1 um pitch), and met5 straps over the SRAMs drop onto their
+(1.6 um wide, 27.2 um pitch, met4 straps at 27.14 um), and met5 straps over the SRAMs drop onto their
 met4 ``vccd1`` and ``vssd1`` pins. The block's supply pins are its met5
 straps; the rest of met5 is left to the top level.
 
