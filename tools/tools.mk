@@ -26,18 +26,30 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 SIM_DIR := build/sim
 BENCH_TOP := $(shell $(DESIGN_FIELD) bench top)
 BENCH_FILES := $(shell $(DESIGN_FIELD) bench files)
-SIM_MODELS := $(wildcard tb/models/*.sv)
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_MODELS := $(SIM_DIR)/sram_model.v
+
+# Quiet the kit's SRAM model
+$(SIM_DIR)/sram_model.v: $(SRAM_MODEL)
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@.new
+	grep -q 'parameter VERBOSE = 0 ;' $@.new
+	mv $@.new $@
+
 SIM_CELLS := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 
 sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	mkdir -p $(SIM_DIR)
-	$(DESIGN_FIELD) bench plusargs | while read -r run; do \
+	$(DESIGN_FIELD) bench plusargs > $(SIM_DIR)/runs.txt
+	test -s $(SIM_DIR)/runs.txt
+	failed=0; while read -r run; do \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9=\n' _).log; \
 	  echo "sim: $$run, log in $$log"; \
 	  $(SIM) $(SIM_OPTIONS) --cache $(SIM_DIR)/cache --top $(BENCH_TOP) $(SIM_CELLS) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $$run \
 	    > $$log 2>&1; \
-	  tail -n 1 $$log | grep -q "BENCH PASS"; \
-	done
+	  { grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; } || { echo "sim: $$run failed"; failed=$$((failed + 1)); }; \
+	done < $(SIM_DIR)/runs.txt; \
+	test $$failed -eq 0
 
 # Equivalence of the placed netlist
 EQUIV_DIR := build/equivalence
