@@ -54,5 +54,5 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 
 # Groups
 .PHONY: ci signoff
-ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad
-signoff: synth equivalence backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad signoff-full
+ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs
+signoff: synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad signoff-full

@@ -43,21 +43,130 @@ edges, and ``scan_out`` at 0. The RTL carries assertions for the fixed
 24-edge latency to the strain FIFO, the read schedule, and SRAM read and
 write addresses.
 
+Speckle run over seeds
+----------------------
+
+The speckle run checks R1 with an allowance. Of the words of its two
+zero-shift traces whose raw correlation peaks two or more lags away, at least
+100 must be found, and at most 1 in 20 may report a shift of half a sample or
+more (a misled word). The bench list runs it with seed 1 alone.
+``make speckle-seeds`` runs ``tests/speckle_seeds.sh`` with seeds 1 to 20 and
+prints both counts and the verdict of each seed. On commit 18e88d0 it gave:
+
+==== ===== ====== ==================
+seed words misled result
+==== ===== ====== ==================
+1    111   0      pass
+2    109   0      pass
+3    113   3      pass
+4    79    2      miss, under 100
+5    129   8      miss, over 1 in 20
+6    134   1      pass
+7    114   0      pass
+8    115   0      pass
+9    134   3      pass
+10   141   4      pass
+11   117   2      pass
+12   109   1      pass
+13   89    1      miss, under 100
+14   127   8      miss, over 1 in 20
+15   111   4      pass
+16   112   3      pass
+17   148   5      pass
+18   127   4      pass
+19   132   4      pass
+20   103   2      pass
+==== ===== ====== ==================
+
+Sixteen seeds pass. Seeds 5 and 14 exceed the allowance with 8 misled words
+each, and they stay in the table as known misses of the estimator as
+specified. Seeds 4 and 13 find fewer than 100 words, which is a shortfall of
+the stimulus and not of the estimator.
+
+The misses come from the precision of the logarithm in the peak search. In
+every misled word the exact score falls by only 0.2 to 3.8 units (1/64 of a
+binary logarithm) from lag 0 to its nearer neighbour, less than the 7 units by
+which rounding can move two scores against each other (see the specification,
+*Peak search*), so neighbouring lags tie or change places. The lane sums of
+all 55 misled words of seeds 1 to 20, evaluated again with an exact logarithm,
+put the peak at lag 0 and the offset within 0.35 sample, while their reference
+energies of 1,069 or more lie far above the energy floor, and 16 lanes mislead
+exactly the same words. That evaluation was made on the model's sums at commit
+66d5cc4, with the same RTL and bench, by a script outside the repository.
+
 Coverage and mutants
 --------------------
 
 Sign-off's coverage check reached 100% of lines and 99.5% of branches; the
 one branch not reached is the test bypass of the reset synchronizer, which
 the scan-shift simulation exercises. Its mutant check caught 30 of 30 mutants
-over all modules and 15 of 20 in control logic. The five survivors change no
-output under any legal input:
+over all modules and 15 of 20 in control logic. These figures are from the
+sign-off runs of commit f01ca95.
 
-- ``pre_valid`` stuck at 1 and ``pair_valid`` never reset: the valid bit is
-  only used with the in-trace bit, which implies it.
-- ``sum_in_trace`` never reset: it reloads from a stage held in reset, so any
-  reset of two edges or more (the specification asks for 100 ns) clears it.
-- ``quotient_done`` stuck at 1 as the load enable of ``est_offset`` and
-  ``est_peak``: the terms hold for the whole 8-cycle gate slot, so loading
-  them every cycle gives the same values at the result edge.
+Each of the five survivors is proved to change no output of its module as the
+block reads that output. ``make mutant-proofs`` runs the proofs in
+``tests/mutants/``, one folder for each mutant, with the mutant as a patch on
+the RTL, a miter of the original and the mutated module, and its SymbiYosys
+job. Both copies start in one state of any value and see the same inputs. The
+miter asserts that the outputs agree. As the invariant of the induction it
+also asserts every pair of registers equal, and those that the mutant changes
+equal while their valid bit is high, so k-induction at depth 2 proves the
+outputs equal in every cycle, with no bound. The reset is modelled once a
+cycle, which holds because each reset synchronizer releases it on a clock
+edge.
 
-Figures are from the sign-off runs of commit f01ca95.
+============================ ============== ============================ ============ ======
+mutant                       miter          outputs compared             assumption   result
+============================ ============== ============================ ============ ======
+``pre_valid`` stuck at 1     input stage    all, ``pre_valid`` and       reset in the proved
+                             and filter     ``filt_valid`` with their    first cycle
+                                            in-trace bits
+``pair_valid`` never reset   input stage    all but ``pair_valid``       none         proved
+                             and filter
+``sum_in_trace`` never reset input stage    all                          none         proved
+                             and filter
+``quotient_done`` stuck at 1 estimator and  all of gate control but      none         proved
+as load enable of            gate control   ``word_data``, and
+``est_offset``                              ``state_write_data`` with
+                                            ``state_write``
+``quotient_done`` stuck at 1 estimator and  as above                     none         proved
+as load enable of            gate control
+``est_peak``
+============================ ============== ============================ ============ ======
+
+Each proof took 10 to 16 s with Yices (commit 18e88d0). They rest on these
+reasons:
+
+- ``pre_valid`` stuck at 1: gate control reads ``pre_valid`` only in
+  ``pre_valid & pre_in_trace``, the reference store reads ``filt_valid`` only in
+  ``filt_valid & filt_in_trace``, and from a reset on each in-trace bit
+  implies its valid bit. The reset in the first cycle is an assumption
+  (written as ``assume`` in the miter), because the block is reset before
+  use. Without it the proof fails at once, from a start state with an
+  in-trace bit set and its valid bit clear.
+- ``pair_valid`` never reset: only the filter reads it, and it differs from
+  the original only in cycles in which the reset holds the filter's
+  ``sum_valid`` at 0.
+- ``sum_in_trace`` never reset: ``pair_in_trace`` before it is held at 0 by
+  the same reset, so the mutant loads 0 at the first edge of any reset while
+  the stage after it is held in reset. No reset longer than one edge is
+  needed.
+- ``quotient_done`` stuck at 1: both copies load ``est_offset`` and
+  ``est_peak`` from the same terms at the edge at which ``quotient_done`` is
+  high, and ``est_valid`` is high in exactly the following cycle, whatever
+  the spacing of the gates.
+
+For the last two, the proof ends before the strain product of gate control,
+because neither Yices nor Z3 finished the two copies of its multipliers within
+10 minutes. That step is argued, not proved. The product registers load
+``decide_report`` at the end of the cycle in which ``decide_valid`` is high,
+where the proof holds it equal, and ``word_data`` carries the product to the
+host port two cycles after ``decide_valid`` with ``word_valid``, through the
+same registers in both copies. The host port reads
+``word_data`` only with ``word_valid``, and the gate-state banks write
+``state_write_data`` only with ``state_write``.
+
+``tests/mutants/bad_case`` holds ``pre_in_trace`` stuck at 0, which does
+change the filter's output once a trace runs. Its proof must end in a
+counterexample on an output check (5 cycles after the reset), and
+``make mutant-proofs`` fails if it is proved or ends any other way.

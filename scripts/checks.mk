@@ -97,3 +97,39 @@ pin-table-bad: scripts/pin_table.py tests/cases/pin_off_edge.def
 	grep -q '^pin_table: FAIL smp_valid .* on no side' $(PIN_TABLE_BAD_DIR)/run.log
 	test ! -e $(PIN_TABLE_BAD_DIR)/pins.csv
 	@echo "pin-table-bad: the table refused the pin off the edge, as it should"
+
+# Speckle run over many seeds
+# This runs outside CI. A seed that misses stays in the table, because the spread over seeds is the figure.
+SPECKLE_SEEDS ?= $(shell seq 1 20)
+SPECKLE_DIR ?= $(CHECKS_DIR)/speckle_seeds
+
+.PHONY: speckle-seeds
+speckle-seeds: design.json $(RTL_FILES) $(BENCH_FILES) tests/speckle_seeds.sh
+	SIMULATE="$(SIM) $(SIM_OPTIONS) $(SIM_CELLS)" tests/speckle_seeds.sh $(SPECKLE_DIR) $(SPECKLE_SEEDS)
+
+# Proofs of the surviving mutants
+# Each folder in tests/mutants holds one mutant as a patch on the RTL, a miter against the original
+# and its proof job. bad_case changes an output, so its proof must end in a counterexample on an
+# output check.
+MUTANT_CASES := pre_valid_stuck_high pair_valid_no_reset sum_in_trace_no_reset offset_load_every_cycle \
+  peak_load_every_cycle
+MUTANT_DIR ?= $(CHECKS_DIR)/mutants
+MUTANT_INPUTS := $(RTL_FILES) tests/mutants/prove.sh $(foreach case,$(MUTANT_CASES) bad_case,\
+  $(addprefix tests/mutants/$(case)/,mutant.patch miter.sv proof.sby))
+
+.PHONY: mutant-proofs
+mutant-proofs: $(MUTANT_INPUTS)
+	mkdir -p $(MUTANT_DIR)
+	failed=0; \
+	for case in $(MUTANT_CASES); do \
+	  tests/mutants/prove.sh tests/mutants/$$case $(MUTANT_DIR)/$$case || failed=$$((failed + 1)); \
+	done; \
+	if tests/mutants/prove.sh tests/mutants/bad_case $(MUTANT_DIR)/bad_case > $(MUTANT_DIR)/bad_case.log 2>&1; then \
+	  cat $(MUTANT_DIR)/bad_case.log; echo "mutant-proofs: the proof passed a mutant that changes an output"; exit 1; \
+	fi; \
+	cat $(MUTANT_DIR)/bad_case.log; \
+	grep -q 'failed assertion miter.output_' $(MUTANT_DIR)/bad_case.log; \
+	grep -q 'NOT PROVED: counterexample' $(MUTANT_DIR)/bad_case.log; \
+	echo "mutant-proofs: bad_case ends in a counterexample, as it should"; \
+	if [ $$failed -ne 0 ]; then echo "mutant-proofs: $$failed of $(words $(MUTANT_CASES)) mutants not proved"; exit 1; fi; \
+	echo "mutant-proofs: $(words $(MUTANT_CASES)) of $(words $(MUTANT_CASES)) mutants proved"
