@@ -169,7 +169,7 @@ proc mean {values} {
 # At ff every delay of the tree shrinks, so the schedule's offsets, which are set at ss, are
 # held there scaled by the ratio of the mean arrivals of the flops outside the schedule.
 set base_ss {}
-set table_file [file dirname $::env(CHECK_SPEF)]/clock_arrivals.csv
+set table_file [file rootname $::env(CHECK_SPEF)]_arrivals.csv
 set table [open $table_file w]
 puts $table "# Clock arrivals on the routed layout, written by scripts/clock_check.tcl from [file tail $def_file]"
 puts $table "scene,kind,pin,arrival_ns,target_ns,miss_ns"
@@ -315,7 +315,7 @@ foreach corner {ss ff} {
 
 # Report the SRAM input transitions on extracted wires at ss
 read_spef [file rootname $::env(CHECK_SPEF)]_ss.spef
-report_sram_inputs routed ss_func [file dirname $::env(CHECK_SPEF)]/sram_inputs.csv
+report_sram_inputs routed ss_func [file rootname $::env(CHECK_SPEF)]_sram_inputs.csv
 
 # Report the paths that set each offset
 # The read path leaves the group's read data pins within half a cycle, and the address path
