@@ -15,7 +15,15 @@ r03   cfc4e55  placement    +0.731 func        0        n/a    n/a      n/a   38
 r04   50307d0  sign-off     +0.898             0        +0.021 0        5      38,957 placed cells, 49.1%
 r05   (r04+)   ECO, subset  +1.171             0        +0.049 0        n/a    after the routed ECO stage
 r06   b8e0fb4  sign-off     +1.171             0        +0.049 0        5      39,404 placed cells, 49.2%
+r07A  (r06+)   sign-off     +1.342             0        +0.048 0        0      40,508 cells, 2 antenna nets
+r07B  (r06+)   ECO, subset  +1.200             0        +0.054 0        n/a    40,786 cells, GS off 0.147 ns
+r07C  a82f84a+ sign-off     +1.200             0        +0.054 0        0      40,788 cells, record only
+r08   d12ea38  sign-off     +1.200             0        +0.054 0        0      40,788 placed cells, 49.2%, PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
-``r04_routed_closure.rst`` (r04 and r05), ``r06_release_run.rst``.
+``r04_routed_closure.rst`` (r04 and r05), ``r06_release_run.rst``,
+``r07_antenna_drc.rst`` (runs A to C, development runs of the working tree)
+and ``r08_release_run.rst`` (release 1.0). r07A ran antenna, slack and
+electrical, and DRC on its own; r07C ran the whole sign-off, which failed only
+its record and a stale pending row.
