@@ -1,62 +1,301 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``xcor`` in the interrogator
-top level. The function and the ports are in the *Oswestry-XCOR
-specification* and the *Oswestry-XCOR interface specification*.
+``xcor`` is a hardened sky130hd block with eight SRAM macros, which you place
+in the interrogator top level with its west edge toward the ADC capture block
+and its northeast corner toward the clock generator. Its function and ports
+are in the *Oswestry-XCOR specification* and the *Oswestry-XCOR interface
+specification*. The figures below come from the final layout and the whole
+sign-off run of release 1.0 (run r08, ``make signoff`` from a clean checkout
+of commit d12ea38) unless a line names another source.
 
-Placement and pins
-------------------
+Outline
+-------
 
-The block is a rectangle of about 3004 x 1907 um with its wide side
-horizontal. The sample bus (``smp_*``) is on the west edge, to face the ADC
-capture block. The host stream, ``clk_host`` and ``rst_host_n`` are on the
-east edge. ``clk_smp`` and ``rst_smp_n`` are on the north edge at the
-northeast corner, where the clock generator sits. The test ports are on the
-south edge. Signal pins are on met3 and met4.
+The die is 3003.80 x 1874.08 um. The core is 2983.56 x 1852.32 um (1.61:1),
+inset 10.12 um from the west and east edges and 10.88 um from the south and
+north edges. Its width is set by a row of four SRAMs with 50 um gaps, and its
+height by 46% utilization at the floorplan (*Oswestry-XCOR specification*,
+Floorplan).
 
-Supplies
---------
+The SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 x 416.54 um) are
+placed in two rows. In both rows the columns start at x = 60.26, 793.50,
+1526.74 and 2259.98 um. The logic is placed in the 908 um channel between the
+rows.
 
-The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``. Met4 and
-met5 carry the block's grid. The rest of met5 belongs to the top level, which
-you join to the block's straps with vias from met5 only. The static IR-drop
-limit of the requirements (3% per rail) is shared between the levels, since
-their drops add: the block's own share is given in the README with the run
-that measured it.
+===== ========================== ================== =====================
+row   banks, west to east        y (um)             orientation
+===== ========================== ================== =====================
+north REF0, REF1, REF2, GS_EVEN  1392.06 to 1808.60 MX (FS in the DEF),
+                                                    read edge facing south
+south REF3, REF4, REF5, GS_ODD   67.26 to 483.80    R0 (N in the DEF),
+                                                    read edge facing north
+===== ========================== ================== =====================
 
-Clocks and resets
------------------
-
-``clk_smp`` must arrive at the corner pin as an 80 MHz clock (the ADC sample
-clock divided by two, or its phase), and ``clk_host`` at 50 MHz. The two are
-asynchronous. The block's clock tree starts at the pins; its insertion delay
-and the written skew schedule are in the skew schedule document. Drive both
-reset pins low for at least 100 ns; each may be released on its own.
-
-Timing budgets
---------------
-
-The block's constraints assume these outside budgets, counted from the mean
-clock arrival at the block's registers:
-
-===================== ======================================
-ports                 budget
-===================== ======================================
-``smp_*``             input delay 5.0 ns (adjacent neighbour)
-``host_*``            input and output delay 9.0 ns
-``scan_*``            input and output delay 10.0 ns in shift
-===================== ======================================
-
-Every port is timed with a ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load.
-The constraints for the two modes are ``constraints/xcor_func.sdc`` and
-``constraints/xcor_shift.sdc``.
-
-Test
+Pins
 ----
 
-In operation, hold ``test_mode`` and ``scan_en`` at 0. For scan shift, set
-both to 1 and clock both clock pins with the 25 MHz tester clock. Chains 0 to
-6 run on ``clk_smp`` and chain 7 on ``clk_host``; ``scan_in[k]`` feeds chain
-``k`` and ``scan_out[k]`` ends it. The chain order is written by the
-placement stage.
+Every signal pin is 0.3 um wide and reaches 0.8 um into the die from its edge.
+Positions are pin centres from the die's lower left corner, y on the west and
+east edges and x on the south and north edges. The side pins face the central
+channel at a 4.08 um step, and the south pins have a 5.52 um step.
+
+======================= ======================= ===== ===== ===================
+side                    pins                    layer count along the side (um)
+======================= ======================= ===== ===== ===================
+west                    ``smp_data[27:0]``      met3  28    878.90 to 989.06
+west                    ``smp_trigger``         met3  1     993.14
+west                    ``smp_valid``           met3  1     997.22
+east                    ``host_in_data[31:0]``  met3  32    797.30 to 923.78
+east                    ``host_in_ready``       met3  1     927.86
+east                    ``host_in_valid``       met3  1     931.94
+east                    ``clk_host``            met3  1     936.02
+east                    ``rst_host_n``          met3  1     940.10
+east                    ``host_out_data[31:0]`` met3  32    944.18 to 1070.66
+east                    ``host_out_ready``      met3  1     1074.74
+east                    ``host_out_valid``      met3  1     1078.82
+south                   ``scan_in[7:0]``        met4  8     27.14 to 2965.62
+south                   ``scan_out[7:0]``       met4  8     32.66 to 2971.14
+south                   ``test_mode``           met4  1     1493.62
+south                   ``scan_en``             met4  1     1499.14
+north, northeast corner ``rst_smp_n``           met4  1     2958.26
+north, northeast corner ``clk_smp``             met4  1     2968.38
+over the core           ``VGND`` straps         met5  68    24.48 to 1846.88
+over the core           ``VPWR`` straps         met5  68    38.08 to 1860.48
+======================= ======================= ===== ===== ===================
+
+``doc/pins.csv`` holds the same table. ``make pin-table`` writes it from
+``build/final/xcor.def`` with ``scripts/pin_table.py``, which stops with an
+error when a signal pin touches no die edge or the DEF has no ``PINS``
+section. ``make pin-table-bad`` shows it failing on a DEF with ``smp_valid``
+moved 5 um inside the west edge.
+
+Clocks
+------
+
+``clk_smp`` enters on the north edge 35.4 um from the northeast corner, and
+``rst_smp_n`` is 10.12 um west of it. The first buffer of the block's tree is
+placed at the pin, and the tree runs down the east side into the channel and
+west along it (*Clock tree and skew schedule*). ``clk_host`` enters on the east
+edge among the host pins and has a tree of its own.
+
+========================= ============================ ============================
+item                      ``clk_smp``                  ``clk_host``
+========================= ============================ ============================
+frequency in operation    80 MHz (12.5 ns), the ADC    50 MHz (20 ns), asynchronous
+                          sample clock divided by two  to ``clk_smp``
+                          or its phase
+frequency in scan shift   25 MHz tester clock          25 MHz tester clock
+setup uncertainty         0.375 ns                     0.6 ns
+hold uncertainty          0.05 ns                      0.05 ns
+source latency in the SDC none                         none
+transition at the pin     from a ``buf_2`` driver      from a ``buf_2`` driver
+largest insertion delay   3.80 ns at ss, 1.61 ns at ff given in the Liberty views
+========================= ============================ ============================
+
+The SDCs set no clock source latency and no clock transition. The clock pins
+take the driving cell of every input, so the block was timed with the edge
+that a ``sky130_fd_sc_hd__buf_2`` gives at the pin with no wire outside the
+block. Drive each clock pin from a cell at least that strong, placed close to
+the pin. The jitter of your source and tree must fit within the uncertainties
+above.
+
+Port budgets
+------------
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The SDCs take that reference from
+``at_mean_arrival``, which after the clock tree names a register clock pin near
+the mean. An input budget is the time after that edge at which
+your side delivers the data to the pin, and an output budget is the time your
+side needs from the pin to its capturing edge. Your registers on these paths
+must therefore be clocked in step with the block's registers. Each Liberty view
+gives the insertion delay of both trees (``min_clock_tree_path`` and
+``max_clock_tree_path`` on the clock pins), so balance your tree to those
+figures.
+
+============================================ ============ ===================== ======================
+ports                                        clock        input, max / min (ns) output, max / min (ns)
+============================================ ============ ===================== ======================
+``smp_valid``, ``smp_data``, ``smp_trigger`` ``clk_smp``  5.0 / 0.0
+``host_in_data``, ``host_in_valid``          ``clk_host`` 9.0 / 0.0
+``host_out_ready``                           ``clk_host`` 9.0 / 0.0
+``host_out_data``, ``host_out_valid``        ``clk_host``                       9.0 / 0.0
+``host_in_ready``                            ``clk_host``                       9.0 / 0.0
+``scan_in[6:0]``, ``scan_out[6:0]``          ``clk_smp``  10.0 / 0.0            10.0 / 0.0
+``scan_in[7]``, ``scan_out[7]``              ``clk_host`` 10.0 / 0.0            10.0 / 0.0
+============================================ ============ ===================== ======================
+
+The budgets are the same in both modes, apart from ``scan_in``, which is not
+timed in operation. Every port is timed with a ``sky130_fd_sc_hd__buf_2``
+driver and a 20 fF load. ``test_mode`` and ``scan_en`` are constants in each
+mode (see `Scan test`_), and the reset pins are covered below.
+
+Resets
+------
+
+``rst_smp_n`` resets the ``clk_smp`` domain and ``rst_host_n`` the
+``clk_host`` domain. Both are active low. Each pin asserts its domain's reset
+asynchronously, and the release passes a two-flop synchronizer on that
+domain's clock, so you may release either pin at any time and each one alone.
+Hold each pin low for at least 100 ns with both clocks running (eight
+``clk_smp`` and five ``clk_host`` cycles). That length covers the other
+domain's synchronizer and the clearing of the FIFO pointers. The
+*Oswestry-XCOR interface specification* (Resets) gives what each reset does,
+and the *Oswestry-XCOR specification* (Start-up) gives the 400 ``clk_smp``
+cycles after the release before a trigger is accepted.
+
+Inside the block, every path from a reset pin is bounded to 12.5 ns with no
+hold check, because the pins may change at any time. In scan shift the pins
+reach the flops directly, so hold both high while you shift.
+
+Scan test
+---------
+
+The block has 8 scan chains, stitched by location after placement, with every
+flop of the block in one of them (5,097 in all). Chain ``k`` starts at
+``scan_in[k]`` and ends at ``scan_out[k]``, and the two pins sit side by side
+on the south edge below one of the five gaps beside and between the south
+SRAMs. The lengths
+are those of the final netlist, and ``scan_chains.txt`` among the hand-off
+views gives the order of each chain.
+
+===== ============ ===== ========================
+chain clock        flops pins, x on south edge (um)
+===== ============ ===== ========================
+0     ``clk_smp``  705   27.14, 32.66
+1     ``clk_smp``  704   38.18, 43.70
+2     ``clk_smp``  705   760.38, 765.90
+3     ``clk_smp``  704   771.42, 776.94
+4     ``clk_smp``  705   1504.66, 1510.18
+5     ``clk_smp``  704   2226.86, 2232.38
+6     ``clk_smp``  705   2237.90, 2243.42
+7     ``clk_host`` 165   2965.62, 2971.14
+===== ============ ===== ========================
+
+========== ============= =========== ====================== ============ ==============
+mode       ``test_mode`` ``scan_en`` clock pins             reset pins   ``scan_in``
+========== ============= =========== ====================== ============ ==============
+operation  0             0           80 and 50 MHz          as above     held constant
+scan shift 1             1           25 MHz tester clock    held high    tester data
+========== ============= =========== ====================== ============ ==============
+
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate. ``test_mode`` takes both reset pins around their synchronizers. Each
+chain ends on a ``sky130_fd_sc_hd__and2_2`` with ``scan_en``, so
+``scan_out[k]`` stays 0 in operation and you may share its pad. In operation,
+tie ``scan_in`` low or hold it at another constant, because it is not timed
+then. The two clock pins may take the tester clock by separate routes,
+since the shift SDC treats the two clocks as unrelated and bounds the paths
+between them to 12.5 ns. Capture cycles (``test_mode`` 1, ``scan_en`` 0) are
+constrained by neither SDC.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the block's met5 straps, 68 of ``VPWR`` and 68 of
+``VGND``. They run horizontally over the whole core width, from x = 10.12 to
+2993.68 um, so each ends 10.12 um inside the west and east die edges. They are
+1.6 um wide, each net has a 27.2 um pitch, and the two nets are 13.6 um apart
+(``flow/pdn.tcl`` with the grid settings in ``flow/settings.tcl``). Below them
+the grid has met4 vertical straps (1.6 um at a 27.14 um pitch) and met1 rails,
+and the met5 straps over the SRAMs drop onto the SRAMs' met4 ``vccd1`` and
+``vssd1`` pins. Join your grid to the straps on met5 at their west and east
+ends.
+
+The sign-off's static IR check feeds each supply at the west and east end of
+each of its met5 straps, where you join them (``signoff/power_sources.toml``,
+272 points). It measured a worst drop of 0.281% of 1.80 V (5.06 mV) at tt,
+with the workload's 101.3 mW and 3 mW added for each SRAM. That figure
+contains the drop along the straps and down to the cells. The specification's
+limit is 3% per rail for the block and the top together, because their drops
+add, so 2.72% per rail is left to your supply network up to the strap ends.
+
+Routing layers
+--------------
+
+The block routes its signals on met1 to met4 and its clock trees on met3 and
+met4, and it has no signal wire on met5. Its signal pins are on met3 (west and
+east edges) and met4 (south and north edges).
+
+=============== ========================================= ===========================
+layer           block's use                               left to you over the block
+=============== ========================================= ===========================
+li1, met1, met2 cells, signals, met1 supply rails         nothing
+met3, met4      signals, clock trees, met4 supply straps  nothing
+met5            ``VPWR`` and ``VGND`` straps only         everything else, in the
+                                                          12 um gaps between the
+                                                          straps and parallel to them
+=============== ========================================= ===========================
+
+The abstract (``xcor.lef``) obstructs li1 to met4 over the whole outline,
+so your router uses none of those layers over the block. On met5 the abstract
+holds the strap pins alone, and the read-back fails if an obstruction covers
+less than 95% of the block on any of li1 to met4.
+
+SRAM timing view
+----------------
+
+The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at tt
+(1.80 V, 25 C). The flow, the sign-off and the hand-off views use it at every
+corner, and both SDCs derate its cell delays by 10% (0.90 early, 1.10 late)
+beside the 5% derates on every other cell and net. The flow reads a copy of
+that view without its 0.04 ns transition limit on the address and mask pins,
+which no cell meets at ss, and the SDCs hold every pin of the block to 0.5 ns
+instead.
+
+Every timing figure of a path that starts or ends at an SRAM is therefore an
+estimate. These are the reference and gate-state reads, the paths into the
+SRAM address, data, mask and select pins, and the skew schedule's offsets,
+which are set from those slacks. The power and IR-drop figures are estimates
+too, since they take the SRAM's power from the same view. The interface paths
+start and end at flops, so the setup, hold and clock-to-output arcs of the
+block's Liberty views do not rest on the SRAM view.
+
+Constraints and hand-off views
+------------------------------
+
+============================== ========= ============================ ======================
+file                           mode      ``test_mode``, ``scan_en``   clocks
+============================== ========= ============================ ======================
+``constraints/xcor_func.sdc``  ``func``  0, 0 (operation)             12.5 ns and 20 ns
+``constraints/xcor_shift.sdc`` ``shift`` 1, 1 (scan shift)            40 ns on both
+============================== ========= ============================ ======================
+
+To time the block alone, read the netlist, the SPEF of the corner and the SDC
+of one mode. Both SDCs source ``/opt/signoff/sdc.tcl``, which defines
+``at_mean_arrival``, so your timer needs that file. Set the Tcl variable
+``clock_tree_built`` to 1 before you read an SDC on the routed netlist. The
+clocks are then propagated and each budget takes its reference register.
+Without it the clocks stay ideal and the budgets count from the clock pins.
+
+``make handoff`` writes the views from the final layout into
+``build/handoff/`` and then reads them back:
+
+============================ ======================================================
+file                         content
+============================ ======================================================
+``xcor.gds``                 layout, with the cells' and SRAMs' own layouts
+``xcor.lef``                 abstract: outline, pins, obstructions
+``xcor.v``                   final netlist
+``xcor_power.v``             final netlist with supply pins, for LVS at the top
+``scan_chains.txt``          order of the flops in each scan chain
+``xcor_CORNER.lib``          timing model of the corner in mode ``func``
+``xcor_CORNER.spef``         parasitics of the corner
+``xcor_func.sdc``            copy of ``constraints/xcor_func.sdc``
+``xcor_shift.sdc``           copy of ``constraints/xcor_shift.sdc``
+============================ ======================================================
+
+CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, and the
+SPEF of each is extracted with the kit's max, nominal or min rules.
+
+Each corner's Liberty view and SPEF are written in a session of their own,
+because with several corners loaded every view would take the slow
+corner's clock-to-output delays. The Liberty views are written from the
+``func`` SDC without its driving cells, which the model would otherwise count
+into every arc from a clock port. They model operation only, so time scan
+shift with the netlist, the SPEF and ``xcor_shift.sdc``. The read-back
+(``scripts/check_handoff.tcl``) checks the abstract's outline, pins, supply
+straps and obstructions, each view's ports and interface arcs, the SPEF's
+annotation, and that each faster corner's clock-to-output delays lie below
+those of the slower one.
