@@ -101,7 +101,8 @@ Sign-off's coverage check reached 100% of lines and 99.5% of branches; the
 one branch not reached is the test bypass of the reset synchronizer, which
 the scan-shift simulation exercises. Its mutant check caught 30 of 30 mutants
 over all modules and 15 of 20 in control logic. These figures are from the
-sign-off runs of commit f01ca95.
+whole sign-off of release 1.0 (run r08, commit d12ea38), and the earlier runs
+from commit f01ca95 on gave the same.
 
 Each of the five survivors is proved to change no output of its module as the
 block reads that output. ``make mutant-proofs`` runs the proofs in
@@ -134,7 +135,7 @@ as load enable of            gate control
 ``est_peak``
 ============================ ============== ============================ ============ ======
 
-Each proof took 10 to 16 s with Yices (commit 18e88d0). They rest on these
+Each proof took 10 to 17 s with Yices (commits 18e88d0 and 148db8a). They rest on these
 reasons:
 
 - ``pre_valid`` stuck at 1: gate control reads ``pre_valid`` only in
