@@ -43,7 +43,10 @@ met3 ratio, 14 nets              about 25 higher           about 1.5 um2 more si
 
 The gate area, the diffusion credit and the layer rules are read alike, but
 the router counts about one eighth of the met4 wire that sign-off counts,
-on every net and whatever its length. On met3 it reads higher than sign-off,
+on every net and whatever its length. Why it does so was not found: the
+factor is the same on nets of 220 um and of 410 um of met4, so it is not a
+segment cut short at a via, and the router's help does not describe how it
+measures wire area. On met3 it reads higher than sign-off,
 so the margin only matters on met4. A repair margin m lowers the router's limit
 to (1 - m/100) of the rule, so m = 100 (1 - 1/8.25) = 87.9% puts it at
 sign-off's limit on met4. The ECO stage now repairs with a margin of 90%
