@@ -13,7 +13,9 @@ flat sky130hd block with eight sky130 SRAM macros, built for 12.5 ns at ss
 **Release 1.0 is commit d12ea38.** `make signoff` from a clean checkout of that
 commit ended in **SIGNOFF PASS** for `xcor` (run r08, `runs/r08_release_run.rst`),
 with the project's own checks passing and `signoff/pending` empty. Later
-commits add the run's record and documents, and the mutant proofs below.
+commits add the run's record and documents, the mutant proofs below, and two
+script fixes that leave the layout as it is (the simulator target and the
+names of the clock check's tables).
 
 ## Targets and results
 
