@@ -99,6 +99,7 @@ handoff-check-bad: $(HANDOFF_FILES)
 	mkdir -p $(HANDOFF_BAD)
 	cp $(HANDOFF_DIR)/$(FLOW_DESIGN).v $(HANDOFF_BAD)/
 	awk '/^  PIN VGND/ { skip = 1 } !skip { print } /^  END VGND/ { skip = 0 }' $(HANDOFF_DIR)/$(FLOW_DESIGN).lef \
+	  | awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER/ { skip = ($$2 == "met2") } obs && /^ *END/ { obs = 0; skip = 0 } !skip { print }' \
 	  > $(HANDOFF_BAD)/$(FLOW_DESIGN).lef
 	sed '/related_pin *: *"clk_host"/d' $(HANDOFF_DIR)/$(FLOW_DESIGN)_$(HANDOFF_BAD_CORNER).lib \
 	  > $(HANDOFF_BAD)/$(FLOW_DESIGN)_$(HANDOFF_BAD_CORNER).lib
@@ -106,10 +107,11 @@ handoff-check-bad: $(HANDOFF_FILES)
 	  $(HANDOFF_DIR)/$(FLOW_DESIGN)_$(HANDOFF_BAD_CORNER).spef > $(HANDOFF_BAD)/$(FLOW_DESIGN)_$(HANDOFF_BAD_CORNER).spef
 	if env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_BAD) CHECK_VIEW=abstract \
 	  $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/check_abstract.log 2>&1; then \
-	  echo "handoff-check-bad: the check passed an abstract without its ground pin"; exit 1; \
+	  echo "handoff-check-bad: the check passed an abstract without its ground pin and met2 obstruction"; exit 1; \
 	fi
 	grep "^FAIL" $(HANDOFF_BAD)/check_abstract.log
 	grep -q "^FAIL  lef/supply/VGND" $(HANDOFF_BAD)/check_abstract.log
+	grep -q "^FAIL  lef/obstruction/met2" $(HANDOFF_BAD)/check_abstract.log
 	if env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_BAD) CHECK_VIEW=$(HANDOFF_BAD_CORNER) \
 	  LIB_FILES=$(HANDOFF_LIB_DIR)/sky130_fd_sc_hd__$(HANDOFF_BAD_CORNER).lib \
 	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit scripts/check_handoff.tcl > $(HANDOFF_BAD)/check_corner.log 2>&1; then \
