@@ -19,11 +19,15 @@ r07A  (r06+)   sign-off     +1.342             0        +0.048 0        0      4
 r07B  (r06+)   ECO, subset  +1.200             0        +0.054 0        n/a    40,786 cells, GS off 0.147 ns
 r07C  a82f84a+ sign-off     +1.200             0        +0.054 0        0      40,788 cells, record only
 r08   d12ea38  sign-off     +1.200             0        +0.054 0        0      40,788 placed cells, 49.2%, PASS
+r09   222207d  sign-off     +1.200             0        +0.054 0        0      same layout and figures, PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
 ``r04_routed_closure.rst`` (r04 and r05), ``r06_release_run.rst``,
 ``r07_antenna_drc.rst`` (runs A to C, development runs of the working tree)
-and ``r08_release_run.rst`` (release 1.0). r07A ran antenna, slack and
+and ``r08_release_run.rst`` (release 1.0). r09 repeated ``make signoff`` on a
+clean checkout of 222207d, with the mutant proofs inside it: SIGNOFF PASS
+with the same layout, ``runs/signoff.csv`` and picture, in 4,338 s (the CI
+ran beside it). r07A ran antenna, slack and
 electrical, and DRC on its own; r07C ran the whole sign-off, which failed only
 its record and a stale pending row.

@@ -15,7 +15,9 @@ commit ended in **SIGNOFF PASS** for `xcor` (run r08, `runs/r08_release_run.rst`
 with the project's own checks passing and `signoff/pending` empty. Later
 commits add the run's record and documents, the mutant proofs below, and two
 script fixes that leave the layout as it is (the simulator target and the
-names of the clock check's tables).
+names of the clock check's tables). `make signoff` on a clean checkout of
+222207d, which holds all of these, also ended in SIGNOFF PASS with the same
+layout and figures (run r09).
 
 ## Targets and results
 
