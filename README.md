@@ -31,7 +31,7 @@ typical-only view and is an estimate.
 | hold at ff 1.95 V -40 C, both modes | 0 ns with 0.05 ns uncertainty | +0.054 ns worst over all corners and modes | sign-off slack, r08 |
 | throughput | 2 samples per cycle | 2.0 | bench workload, r08 |
 | latency to the strain FIFO | constant, at most 31 cycles | 24 cycles exactly (RTL assertion); 382 to 399 ns at the host port | bench workload, r08 |
-| placed cells | about 37,000 | 40,788 (12 lanes; 27,045 after synthesis) | sign-off placement, r08 |
+| placed cells | about 37,000 | 40,788 (12 lanes; 27,045 after synthesis), of which 1,385 antenna diodes and 416 SRAM pin buffers | sign-off placement, r08 |
 | outline | about 1.5:1 at 46%, die at most 5,660,000 um2 | 3003.8 x 1874.1 um = 5,629,362 um2; core 1.61:1 | sign-off goals, r08 |
 | clk_smp insertion delay | at most 4.0 ns | 3.80 ns at ss, 1.61 ns at ff | clock check, r08 |
 | skew outside the schedule | at most 0.7 ns | 0.44 ns at ss, 0.39 ns at ff (4,932 flops) | clock check, r08 |
