@@ -47,7 +47,13 @@ read_sdc -read_dir /opt/signoff [file join $root constraints xcor_func.sdc]
 
 # Margin
 # Derate late paths by 10% here, 5% more than in layout, to leave room for what placement and the tree lose.
-set_timing_derate -late 1.10 -cell_delay -net_delay
+# A functional ECO places its cells into a finished layout, with longer wires than a fresh placement, and
+# sets a larger derate in SYNTH_LATE_DERATE.
+set late_derate 1.10
+if {[info exists ::env(SYNTH_LATE_DERATE)]} {
+    set late_derate $::env(SYNTH_LATE_DERATE)
+}
+set_timing_derate -late $late_derate -cell_delay -net_delay
 
 # Build
 synthesize -effort high -stages [file join $output stages]

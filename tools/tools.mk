@@ -7,6 +7,8 @@ SIM := poppy
 SIM_OPTIONS := sim --threads 4
 EQUIV := eqcheck
 LOG_CHECK := tools/check_log.sh
+# The functional ECO takes its netlist in through the router's own command.
+ECO_UPDATE_HOOK := tools/update_netlist.tcl
 
 # Synthesis
 SYNTH_DIR := build/synth
