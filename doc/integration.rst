@@ -106,7 +106,8 @@ Port budgets
 Every port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The SDCs take that reference from
 ``at_mean_arrival``, which after the clock tree names a register clock pin near
-the mean. An input budget is the time after that edge at which
+the mean, and the hand-off SDCs name that pin outright (see `Hand-off
+constraints`_). An input budget is the time after that edge at which
 your side delivers the data to the pin, and an output budget is the time your
 side needs from the pin to its capturing edge. Your registers on these paths
 must therefore be clocked in step with the block's registers. Each Liberty view
@@ -262,12 +263,11 @@ file                           mode      ``test_mode``, ``scan_en``   clocks
 ``constraints/xcor_shift.sdc`` ``shift`` 1, 1 (scan shift)            40 ns on both
 ============================== ========= ============================ ======================
 
-To time the block alone, read the netlist, the SPEF of the corner and the SDC
-of one mode. Both SDCs source ``/opt/signoff/sdc.tcl``, which defines
-``at_mean_arrival``, so your timer needs that file. Set the Tcl variable
-``clock_tree_built`` to 1 before you read an SDC on the routed netlist. The
-clocks are then propagated and each budget takes its reference register.
-Without it the clocks stay ideal and the budgets count from the clock pins.
+These are the sources, which the flow and the sign-off read. Both SDCs source
+``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival``, and propagate the
+clocks only when the Tcl variable ``clock_tree_built`` is 1, so they serve
+every stage of the flow. To time the block alone, use the hand-off copies
+instead, which need neither (see `Hand-off constraints`_).
 
 ``make handoff`` writes the views from the final layout into
 ``build/handoff/`` and then reads them back:
@@ -282,8 +282,8 @@ file                         content
 ``scan_chains.txt``          order of the flops in each scan chain
 ``xcor_CORNER.lib``          timing model of the corner in mode ``func``
 ``xcor_CORNER.spef``         parasitics of the corner
-``xcor_func.sdc``            copy of ``constraints/xcor_func.sdc``
-``xcor_shift.sdc``           copy of ``constraints/xcor_shift.sdc``
+``xcor_func.sdc``            constraints of mode ``func``, standalone
+``xcor_shift.sdc``           constraints of mode ``shift``, standalone
 ============================ ======================================================
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, and the
@@ -298,4 +298,92 @@ shift with the netlist, the SPEF and ``xcor_shift.sdc``. The read-back
 (``scripts/check_handoff.tcl``) checks the abstract's outline, pins, supply
 straps and obstructions, each view's ports and interface arcs, the SPEF's
 annotation, and that each faster corner's clock-to-output delays lie below
-those of the slower one.
+those of the slower one. The constraints have a read-back of their own,
+described below.
+
+Hand-off constraints
+--------------------
+
+``xcor_func.sdc`` and ``xcor_shift.sdc`` hold the constraints of the two modes
+on the routed block. ``scripts/standalone_sdc.tcl`` writes each one from its
+source in ``constraints/``, and the first lines of the file say so. The
+commands are those of the source, in the same order and with the same
+comments, with three changes:
+
+- ``set_propagated_clock [all_clocks]`` is stated plainly.
+- Every port budget names its clock and its reference pin, for example
+  ``-clock clk_host -reference_pin [get_pins {u_host.u_strain_fifo.read_binary[3]$_DFF_PP0_/CLK}]``.
+- The ``source`` line, the Tcl variables and the ``if`` are gone, and where
+  a clock's reference was set, a comment names its pin.
+
+The files therefore stand alone. They hold SDC commands and object queries
+only, and refer to no file. The generator stops with an error on a source
+command that it has no rule for, and on a reference pin that is missing from
+``xcor.v``.
+
+Read one mode at one corner in a session of its own, with the cell library of
+the corner, the SRAM view, the netlist, the SPEF of the corner and the SDC of
+the mode. In OpenSTA, for ``func`` at ss:
+
+.. code-block:: tcl
+
+   read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+   read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+   read_verilog xcor.v
+   link_design xcor
+   read_spef xcor_ss_100C_1v60.spef
+   read_sdc xcor_func.sdc
+   report_worst_slack -max
+   report_worst_slack -min
+
+The SRAM view is the kit's typical one at every corner (see `SRAM timing
+view`_). The flow's copy of it, without the 0.04 ns limit, gives the same
+delays. Keep the timer's recovery, removal and clock gating checks on, as
+OpenSTA has them by default, because the slack figures below include them.
+
+Each reference pin is the clock pin of the register whose clock arrival lies
+nearest the mean arrival of its clock's registers at all three corners, with
+the SRAMs left out. The generator picks it with the hand-off netlist and the
+SPEFs of all three corners in one session, so one pin serves every corner.
+Sign-off picks the pin in each corner's session alone, and at ss and tt it
+takes another ``clk_smp`` register, whose arrival differs by less than 5 ps.
+The budgets' paths move by that much, and no worst slack below moves.
+
+============ ===================================================== ===== ===== =====
+clock        reference pin                                         ss    tt    ff
+============ ===================================================== ===== ===== =====
+``clk_smp``  ``u_correlator.next_window[3][11]$_DFFE_PP_/CLK``     3.610 2.071 1.432
+``clk_host`` ``u_host.u_strain_fifo.read_binary[3]$_DFF_PP0_/CLK`` 0.955 0.550 0.384
+============ ===================================================== ===== ===== =====
+
+The corner columns give the clock arrival at the pin in ns, midway between
+its early and late values.
+
+``make handoff`` reads the constraints back. It times each mode at ss and ff
+in a fresh ``sta`` session with the views above alone, and compares the
+worst setup and hold slack with the sign-off figures of the same mode and
+corner (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in
+the report of ``signoff run --only timing`` on the same DEF). Each must agree
+within 10 ps. The check also fails on a file with a Tcl command or variable,
+without ``set_propagated_clock``, or with a mean-arrival budget of the source
+that names no reference pin. ``make handoff-sdc-bad`` shows it failing on
+damaged copies of ``xcor_func.sdc``.
+
+The figures below come from ``make handoff`` on the release 1.0 layout, with
+the scripts of this section on top of commit 7606c6b. Sign-off's timing run on
+the same DEF gives the worst setup and hold slack of run r08 (+1.200 ns and
++0.054 ns).
+
+========== ============ ========== ========== ========= =========
+mode       corner       setup (ns) sign-off   hold (ns) sign-off
+========== ============ ========== ========== ========= =========
+``func``   ss_100C_1v60 +1.2004    +1.2004    +0.3687   +0.3687
+``func``   ff_n40C_1v95 +4.3933    +4.3933    +0.0545   +0.0545
+``shift``  ss_100C_1v60 +6.6317    +6.6317    +0.4050   +0.4050
+``shift``  ff_n40C_1v95 +10.3099   +10.3099   +0.0545   +0.0545
+========== ============ ========== ========== ========= =========
+
+The hand-off SPEFs carry the same values as sign-off's own extraction, so the
+read-back and sign-off agree to the picosecond. Recovery checks set the
+``shift`` setup figures, and a removal check sets the ``func`` hold figure at
+ss.
