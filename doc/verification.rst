@@ -94,6 +94,76 @@ energies of 1,069 or more lie far above the energy floor, and 16 lanes mislead
 exactly the same words. That evaluation was made on the model's sums at commit
 66d5cc4, with the same RTL and bench, by a script outside the repository.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 keeps 12 fraction bits in the logarithm of the peak search (see
+*Release 1.1: logarithm of the peak search*). Its RTL and testbench are
+patches in ``eco/``, which ``make eco-sources`` applies to copies in
+``build/eco1/``, and ``eco/design.json`` names those copies. The model takes
+the new logarithm, scores in units of 1/4096 and the threshold compared at
+full precision. Margins are still reported in units of 1/64. The 1.1 bench
+list checks seeds 1, 5 and 14 in one speckle run
+(``+test=speckle +speckle_seeds=1,5,14``), because sign-off allows at most 12
+bench runs.
+
+In release 1.1 every seed must pass. ``make speckle-seeds`` applies the
+patches, prints the 1.0 table above and then the 1.1 table, and fails when a
+1.1 seed misses.
+
+A seed that finds fewer than 100 words is given a longer run. After its four
+traces (the reference, two traces at zero shift and one at 0.35 sample) the
+bench counts the words found so far. With fewer than 100 it resets the sample
+domain, which clears the state of every gate and so its cumulative shift, and
+runs the four traces again on a new speckle pattern, with the bright speckles
+at the same gates. It takes at most three patterns. The decision rests on the
+count of words alone and never on the misled words. A seed that finds 100
+words in its first pattern sees exactly the stimulus of 1.0. Seeds 4 and 13
+needed a second pattern. Their runs took 1.2 and 1.4 s in sign-off's
+simulator, well inside the budget of 40 s for all bench runs together.
+
+With ``+speckle_seeds`` the speckle run takes the seeds of the list in turn.
+Before each later seed it resets the sample domain alone, with the timing of
+start-up, and draws that seed's speckle pattern and noise afresh, so every seed drives exactly the
+pairs of its own run with ``+seed`` and finds the same words. The longer run,
+the count of 100 words and the allowance of 1 in 20 apply to each seed
+separately, and the bench prints the counts of each seed. The run of seeds 1,
+5 and 14 took 1.3 s in sign-off's simulator, and the 11 bench runs of 1.1 took
+13.2 s together. The 1.1 testbench with the 1.0 model fails the same run on
+the 1.0 RTL at seeds 5 and 14, with 8 misled words each as in the 1.0 table,
+while seed 1 passes.
+
+On commit 7606c6b, with the patches in ``eco/`` not yet committed, it gave:
+
+==== ===== ====== ======
+seed words misled result
+==== ===== ====== ======
+1    111   0      pass
+2    109   0      pass
+3    113   0      pass
+4    218   0      pass
+5    129   0      pass
+6    134   0      pass
+7    114   0      pass
+8    115   0      pass
+9    134   0      pass
+10   141   0      pass
+11   117   0      pass
+12   109   0      pass
+13   219   0      pass
+14   127   0      pass
+15   111   0      pass
+16   112   0      pass
+17   148   0      pass
+18   127   0      pass
+19   132   0      pass
+20   103   0      pass
+==== ===== ====== ======
+
+Every seed passes and no word is misled, so no seed is left as a miss. At
+every seed the first pattern finds as many words as in 1.0, and the second
+pattern of seeds 4 and 13 added 139 and 130 words.
+
 Coverage and mutants
 --------------------
 

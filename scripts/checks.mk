@@ -100,12 +100,20 @@ pin-table-bad: scripts/pin_table.py tests/cases/pin_off_edge.def
 
 # Speckle run over many seeds
 # This runs outside CI. A seed that misses stays in the table, because the spread over seeds is the figure.
+# Release 1.0 keeps its misses as listed. Release 1.1 runs on the patched copy, where a miss fails the target,
+# and its table is printed even when the 1.0 run breaks.
 SPECKLE_SEEDS ?= $(shell seq 1 20)
 SPECKLE_DIR ?= $(CHECKS_DIR)/speckle_seeds
+SPECKLE_ECO_DESIGN ?= eco/design.json
+SPECKLE_ECO_DIR ?= $(CHECKS_DIR)/speckle_seeds_eco1
 
 .PHONY: speckle-seeds
-speckle-seeds: design.json $(RTL_FILES) $(BENCH_FILES) tests/speckle_seeds.sh
-	SIMULATE="$(SIM) $(SIM_OPTIONS) $(SIM_CELLS)" tests/speckle_seeds.sh $(SPECKLE_DIR) $(SPECKLE_SEEDS)
+speckle-seeds: design.json $(RTL_FILES) $(BENCH_FILES) tests/speckle_seeds.sh eco-sources
+	failed=0; \
+	SIMULATE="$(SIM) $(SIM_OPTIONS) $(SIM_CELLS)" tests/speckle_seeds.sh $(SPECKLE_DIR) $(SPECKLE_SEEDS) || failed=1; \
+	DESIGN=$(SPECKLE_ECO_DESIGN) MISSES=fail SIMULATE="$(SIM) $(SIM_OPTIONS) $(SIM_CELLS)" \
+	  tests/speckle_seeds.sh $(SPECKLE_ECO_DIR) $(SPECKLE_SEEDS) || failed=1; \
+	test $$failed -eq 0
 
 # Proofs of the surviving mutants
 # Each folder in tests/mutants holds one mutant as a patch on the RTL, a miter against the original

@@ -3,15 +3,21 @@
 set -uo pipefail
 
 if [ $# -lt 2 ]; then
-    echo "usage: SIMULATE='SIMULATOR OPTIONS' tests/speckle_seeds.sh WORK_FOLDER SEED..." >&2
+    echo "usage: SIMULATE='SIMULATOR OPTIONS' [DESIGN=FILE] [MISSES=list|fail] tests/speckle_seeds.sh WORK_FOLDER SEED..." >&2
     exit 2
 fi
 work=$1
 shift
 seeds=("$@")
 simulate=${SIMULATE:?SIMULATE must hold the simulator command}
+design=${DESIGN:-design.json}
+misses=${MISSES:-list}
 sram_model=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 time_limit=300
+case $misses in
+    list | fail) ;;
+    *) echo "speckle_seeds: MISSES must be list or fail, not $misses" >&2; exit 2 ;;
+esac
 
 fail() {
     echo "speckle_seeds: FAIL: $*"
@@ -19,8 +25,8 @@ fail() {
 }
 
 # Read the RTL and bench files
-sources=$(python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))') ||
-    fail "cannot read design.json"
+sources=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' "$design") ||
+    fail "cannot read $design"
 for file in $sources "$sram_model"; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -31,12 +37,14 @@ sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram_model" > "$work/
 grep -q 'parameter VERBOSE = 0 ;' "$work/sram_model.v" || fail "cannot quiet the SRAM model"
 
 # Name the commit
-# A plus sign marks RTL or bench files that differ from it.
+# A plus sign marks RTL or bench files that differ from it, patches beside another design file included.
 commit=$(git rev-parse --short HEAD 2> /dev/null) || commit=unknown
-if [ -n "$(git status --porcelain -- rtl tb design.json 2> /dev/null)" ]; then
+watched=(rtl tb "$design")
+[ "$(dirname "$design")" = . ] || watched+=("$(dirname "$design")")
+if [ -n "$(git status --porcelain -- "${watched[@]}" 2> /dev/null)" ]; then
     commit="$commit+"
 fi
-echo "speckle_seeds: commit $commit, seeds ${seeds[*]}, logs in $work"
+echo "speckle_seeds: $design, commit $commit, seeds ${seeds[*]}, logs in $work"
 
 # Run each seed
 # A word is misled when it reports half a sample or more. The bench allows 1 in 20 and asks for 100 words.
@@ -83,7 +91,10 @@ for seed in "${seeds[@]}"; do
 done
 
 # Report
-echo "speckle_seeds: commit $commit"
+echo "speckle_seeds: $design, commit $commit"
 cat "$table"
 echo "speckle_seeds: $within of ${#seeds[@]} seeds pass"
 [ "$broken" -eq 0 ] || fail "$broken seeds gave no usable result"
+if [ "$misses" = fail ] && [ "$within" -lt "${#seeds[@]}" ]; then
+    fail "$((${#seeds[@]} - within)) of ${#seeds[@]} seeds miss"
+fi
