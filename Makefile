@@ -35,6 +35,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Sign-off runs
 SIGNOFF := signoff
@@ -54,5 +55,7 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 
 # Groups
 .PHONY: ci signoff
-ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs
-signoff: synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad signoff-full
+ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs \
+  eco-logarithm-check eco-logarithm-check-bad eco-signoff-function
+signoff: synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad handoff-sdc-bad signoff-full \
+  eco1-layout eco-checks eco-handoff eco-signoff-full
