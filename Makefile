@@ -56,6 +56,6 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 # Groups
 .PHONY: ci signoff
 ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs \
-  eco-logarithm-check eco-logarithm-check-bad eco-signoff-function
+  eco-logarithm-check eco-logarithm-check-bad eco-signoff-function eco-mutant-proofs
 signoff: synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad handoff-sdc-bad signoff-full \
-  eco1-layout eco-checks eco-handoff eco-signoff-full
+  eco-mutant-proofs eco1-layout eco-checks eco-handoff eco-signoff-full

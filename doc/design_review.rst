@@ -68,3 +68,37 @@ With 12 lanes this rule depends on the stimulus seed: seed 1, which the bench
 runs, gives 111 misled words with none at half a sample or more, but seed 5
 gives 8 of 129 and seed 4 too few misled words to judge. The check is kept as
 written and the seed dependence is listed as a weakness of the R1 test.
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (*Release 1.1: logarithm of the peak search*) was
+reviewed in the same way by a reviewer who had no part in it and got the
+requirements, the specifications and the plan. The review found E1 to E8.
+
+==== ============================================ ======== ============================================ ==========================================
+id   failing case                                 severity fix, or the reason for none                  covered by
+==== ============================================ ======== ============================================ ==========================================
+E1   The score edge (8 x 7 product, 17-bit sum,   serious  Kept as one edge. Its synthesis derates late synthesis report of ``make eco-synth``;
+     19-bit score) adds up to about 12.4 ns at             paths by 20% in place of 10%, and the ECO    sign-off slack of the ECO layout (run r10)
+     ss against 12.125 ns.                                 repairs on the routed layout; sign-off
+                                                           measures the slack.
+E2   The cost table left out the capture and      minor    Table corrected: about 28,000 um2 shared     the plan's *Structure and cost*; synthesis
+     stage registers and the selection of the              against 45,000 um2 of logic for the          figures of both releases
+     shared structure.                                     parallel one; the choice stands.
+E3   The ECO adds about 580 registers: new clock  minor    The ECO stage joins them to the nearest      project clock check and scan shift on the
+     sinks on a scheduled tree and flops outside           leaves with room, clusters the rest on new   ECO layout (run r10); sign-off clocks
+     the scan chains.                                      leaf drivers, and restitches the chains      check
+                                                           through the estimator to equal lengths.
+E4   The interface row on the divider (the        minor    The plan gives the 1.1 rows for the divider  the plan's *Stages*
+     divide takes 8) and the unit row of                   and the logarithm units.
+     ``xcor_divider`` are stale in 1.1.
+E5   "Flat to within 0.04%" is wrong: 0.162 of    minor    Corrected to 0.18%.                          the plan's *Why 12 bits are enough*
+     1/64 is 0.18% of the squared correlation.
+E6   The margin's upper end is 2,431, not 2,432.  minor    Corrected.                                   the plan's *Threshold*
+E7   The smallest fall was quoted as 0.2, which   minor    The exact smallest fall, 0.175 (seed 5,      ``make eco-logarithm-check`` and its bad
+     covers 0.15 to 0.25, against a swing of               trace 1, gate 736), is quoted and the        case
+     0.162.                                                generator checks the swing against it.
+E8   ``thr`` of 1 to 3 passed gates in 1.0 by     minor    None: the margin cannot exceed 0 by          the plan's *What the host sees*; run
+     rounding, and passes none in 1.1.                     Cauchy-Schwarz; the plan says so.            ``config`` of the 1.1 bench
+==== ============================================ ======== ============================================ ==========================================

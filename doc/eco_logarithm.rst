@@ -228,10 +228,60 @@ index by the array's size, so these reads are gone.
 The ECO
 -------
 
-``make eco`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to copies of
-``rtl/`` and ``tb/`` under ``build/eco1/``, synthesizes the patched RTL, and
-takes the changed registers' fan-in cones into the routed database of 1.0,
-as make rebuilds it from the frozen scripts. The ECO's own configuration
-``signoff/xcor_eco1.toml`` signs off its layout with the same limits, and its
-``[frozen]`` table holds the rest of the layout to its start. Its record is
-in ``runs/``.
+``make eco1-layout`` builds the ECO layout, in ``build/eco1/final/``, from the
+routed database of 1.0 (``build/final/``) as make rebuilds it from the frozen
+scripts:
+
+#. ``make eco-sources`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to
+   copies of ``rtl/`` and ``tb/`` in ``build/eco1/``; ``eco/design.json`` names
+   the copies.
+#. ``make eco-synth`` synthesizes the patched RTL with the script of 1.0 and a
+   late derate of 20% in place of 10%, because the new cells go into a
+   finished layout, whose wires are longer than those of a fresh placement.
+#. ``scripts/eco_splice.py`` splices the new netlist into the netlist of the
+   1.0 layout. It takes the fan-in cones of the estimator's registers from the
+   new netlist, cut at the registers, macros and ports outside the estimator,
+   whose nets it finds in the layout by register name. It keeps the
+   estimator registers that both netlists hold, adds the new ones as scan
+   flops, and drops the old registers and every gate, repair buffer, hold
+   buffer and diode that then drives nothing. The scan chains lose the old
+   registers, and the chains of ``clk_smp`` take the new ones, so that they
+   end up with equal lengths (787 or 788 flops). A chain that lost registers
+   takes its share where it lost the first, and the others at their ends.
+#. ``flow/functional_eco.tcl`` takes the spliced netlist into the routed
+   database through the router's netlist update, which keeps every cell that
+   still serves. Global placement places the estimator again, its kept cells
+   with the new ones, with every other cell locked, and legalization puts
+   them on the rows.
+#. Each estimator register takes the nearest leaf of the main clock tree
+   within 60 um that has room for it, among the leaves that clocked released
+   registers. A leaf takes no more sinks than it had when the tree was built
+   (20 at most), and a leaf that served only old registers takes its nearest
+   register first, so that no driver leaves the tree. The registers left over
+   are clustered by place, 20 at most within 80 um, and each cluster gets a
+   new leaf driver (``clock_eco1_leaf_N``), of the cell of the existing leaves,
+   on the nearest net of the level above that has taken fewer than two new
+   leaves. Reset and scan enable come from the nearest branch that served the
+   old registers.
+#. Repair of slew, setup (0.2 ns margin) and hold (0.1 ns margin) runs with
+   every released cell outside the estimator held, so that only the
+   estimator's logic is buffered and sized.
+   Global routing is incremental, and detailed routing starts only with setup
+   within 3% of the period on global routes. Up to two rounds repair on
+   extracted wires where slew or timing still fail, antenna repair runs up to
+   three rounds with the margin of the 1.0 ECO stage, and fill closes the
+   rows.
+#. The stage writes DEF, GDS, the netlists with and without supplies, the
+   scan chains as traced from each ``scan_in`` port, and the list of hold
+   cells for the clock check.
+
+The ECO's configuration ``signoff/xcor_eco1.toml`` includes the locked limits
+of 1.0 and points at the patched design, its synthesis and the ECO layout.
+Its ``[frozen]`` table (``signoff/xcor_eco1_frozen.toml``, written by
+``make eco-frozen`` from both layouts and checked by ``make eco-frozen-check``)
+keeps the ports, pins, pin order, outline, clock tree, placement and the
+supply grid on met5 and via4, except the estimator's cells, the new leaf
+drivers, and the released repair buffers, hold buffers and other cells of the
+old cones that went or were placed again, each by name. Its goals bound the
+cells added, removed and moved and the nets rerouted. The run record
+derives them.

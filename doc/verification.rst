@@ -241,3 +241,68 @@ same registers in both copies. The host port reads
 change the filter's output once a trace runs. Its proof must end in a
 counterexample on an output check (5 cycles after the reset), and
 ``make mutant-proofs`` fails if it is proved or ends any other way.
+
+Coverage and mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's coverage and mutant checks on the patched RTL
+(``signoff run signoff/xcor_eco1.toml --only coverage,mutants`` on commit
+3b52aeb) gave these figures:
+
+========================= ============= ==================
+figure                    1.0           1.1
+========================= ============= ==================
+lines                     100%          100% (546 of 546)
+branches                  99.5%         99.5% (207 of 208)
+mutants, all modules      30 of 30      29 of 30
+mutants, control logic    15 of 20      15 of 20
+========================= ============= ==================
+
+The branch not reached is again the test bypass of the reset synchronizer.
+The five survivors in control logic are those of 1.0. The three in the input
+stage and the filter sit in files that the patches leave as they are, so
+their proofs above hold for 1.1 unchanged. The two in the estimator are
+proved again on the patched RTL by ``make eco-mutant-proofs``, which runs the
+cases ``tests/mutants/eco1_*`` on the sources in ``build/eco1/``.
+
+Their miters are those of 1.0 with the registers of the 1.1 estimator. They
+compare the same outputs and hold the same invariant. Two settings are new.
+Arrays are compared element by element, and the job maps arrays to registers
+and starts the solver afresh for each check
+(``smtbmc --nomem yices -- --noincr``). Only then does Yices substitute each
+pair of registers that the invariant holds equal. Without these settings
+neither proof finished within 10 minutes, because the solver searched the
+products of the six logarithm units in both copies. On the same commit the
+proofs gave:
+
+====================================== ================================= ====== ====
+mutant                                 case                              result time
+====================================== ================================= ====== ====
+``est_offset`` loaded in every cycle   ``eco1_offset_load_every_cycle``  proved 7 s
+``est_peak`` loaded in every cycle     ``eco1_peak_load_every_cycle``    proved 7 s
+``est_offset[4]`` cleared between      ``eco1_offset_bit4_cleared``      proved 7 s
+loads
+====================================== ================================= ====== ====
+
+The reason is that of 1.0. The 1.1 divider passes its last two quotient bits
+straight to the result register, but both copies still load ``est_offset``
+and ``est_peak`` from the same terms and quotient bits at the edge at which
+``quotient_done`` is high, and ``est_valid`` is high in exactly the following
+cycle. The proofs again end before the strain product of gate control,
+because with the new settings neither Yices nor Z3 finished it within 10
+minutes either. Gate control is unchanged, so the argument of 1.0 for that
+step holds, and that step is argued, not proved.
+
+``tests/mutants/eco1_bad_case`` inverts the sign of ``est_offset`` in the
+result register, which changes ``state_write_data`` while ``state_write`` is
+high. Its proof must end in a counterexample on an output check (2 cycles
+after the start state), and ``make eco-mutant-proofs`` fails if it is proved
+or ends any other way. The target takes about 30 s for the three proofs and
+the bad case.
+
+Over all modules one mutant survives that is new in 1.1, the third row of the
+table. It holds bit 4 of ``est_offset`` at 0 on the hold path of its load
+enable, so the bit is cleared in every cycle without ``quotient_done``. Like
+the survivor that loads ``est_offset`` in every cycle, it changes
+``est_offset`` only while ``est_valid`` is low, and the same miter proves
+it.

@@ -53,7 +53,8 @@ ECO1_SPLICE_DIR := $(ECO1_DIR)/splice
 $(ECO1_SPLICE_DIR)/xcor.v: $(ECO1_NETLIST) $(FINAL_DIR)/$(FLOW_DESIGN).def scripts/eco_splice.py $(SRAM_ANTENNA_LEF)
 	mkdir -p $(@D)
 	python3 scripts/eco_splice.py --layout $(FINAL_DIR)/$(FLOW_DESIGN).v --new $(ECO1_NETLIST) --unit $(ECO1_UNIT) \
-	  --lef $(FLOW_CELL_LEF) --lef $(SRAM_ANTENNA_LEF) --output $@.new --report $(@D)/splice.txt
+	  --lef $(FLOW_CELL_LEF) --lef $(SRAM_ANTENNA_LEF) --chains $(PLACE_DIR)/scan_chains.txt \
+	  --output $@.new --report $(@D)/splice.txt
 	mv $@.new $@
 
 # Functional ECO on the released layout
@@ -163,3 +164,31 @@ eco-logarithm-check-bad: eco/logarithm_table.py
 .PHONY: eco-handoff
 eco-handoff: $(ECO1_FINAL_DIR)/$(FLOW_DESIGN).gds
 	+$(call handoff_layout,$(ECO1_FINAL_DIR),$(ECO1_DIR)/handoff,$(ECO1_FINAL_DIR)/scan_chains.txt,$(ECO1_SIGNOFF_CONFIG))
+
+# Proofs of the surviving estimator mutants
+# The two survivors in the estimator are proved again on the patched RTL, in the same form as for
+# release 1.0. The three in the input stage and filter sit in files that the patches leave as they
+# are, so mutant-proofs covers them. eco1_bad_case inverts the offset's sign, so its proof must end in
+# a counterexample on an output check.
+ECO1_MUTANT_CASES := eco1_offset_load_every_cycle eco1_peak_load_every_cycle eco1_offset_bit4_cleared
+ECO1_MUTANT_DIR ?= $(ECO1_CHECKS_DIR)/mutants
+ECO1_MUTANT_INPUTS := tests/mutants/prove.sh $(foreach case,$(ECO1_MUTANT_CASES) eco1_bad_case,\
+  $(addprefix tests/mutants/$(case)/,mutant.patch miter.sv proof.sby))
+
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: $(ECO1_DIR)/sources.done $(ECO1_MUTANT_INPUTS)
+	mkdir -p $(ECO1_MUTANT_DIR)
+	failed=0; \
+	for case in $(ECO1_MUTANT_CASES); do \
+	  tests/mutants/prove.sh tests/mutants/$$case $(ECO1_MUTANT_DIR)/$$case $(ECO1_DIR) || failed=$$((failed + 1)); \
+	done; \
+	bad_log=$(ECO1_MUTANT_DIR)/eco1_bad_case.log; \
+	if tests/mutants/prove.sh tests/mutants/eco1_bad_case $(ECO1_MUTANT_DIR)/eco1_bad_case $(ECO1_DIR) > $$bad_log 2>&1; then \
+	  cat $$bad_log; echo "eco-mutant-proofs: the proof passed a mutant that changes an output"; exit 1; \
+	fi; \
+	cat $$bad_log; \
+	grep -q 'failed assertion miter.output_' $$bad_log; \
+	grep -q 'NOT PROVED: counterexample' $$bad_log; \
+	echo "eco-mutant-proofs: eco1_bad_case ends in a counterexample, as it should"; \
+	if [ $$failed -ne 0 ]; then echo "eco-mutant-proofs: $$failed of $(words $(ECO1_MUTANT_CASES)) mutants not proved"; exit 1; fi; \
+	echo "eco-mutant-proofs: $(words $(ECO1_MUTANT_CASES)) of $(words $(ECO1_MUTANT_CASES)) mutants proved"

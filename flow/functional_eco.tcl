@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [string match $leaf_pattern [[$clock_pin getNet] getName]]} {
-    dict set register_leaves [[$clock_pin getNet] getName] 1
+    dict incr register_leaves [[$clock_pin getNet] getName]
   }
   if {[string match "${unit}*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
     foreach pin {CLK SCE RESET_B SET_B} {
@@ -77,12 +77,56 @@ foreach inst [$block getInsts] {
 }
 report_scenes start
 
+# Remember the clock tree cells
+set clock_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] && ![string match clock_* $name]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set output [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  dict set clock_cells $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+    [[$input getNet] getName] [[$output getNet] getName]]
+}
+
 # Take on the new netlist
 # The spliced netlist is the released one with the unit's new register cones in place of the old.
 # Cells that still serve stay where they are, and new cells get a place near their pins.
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_UPDATE_HOOK)
+
+# Restore clock tree cells that the update dropped
+# The update removes a leaf driver whose sinks all went with the old registers. The driver comes
+# back in its place, with its nets, and the unit's registers join it below.
+set restored 0
+dict for {name cell} $clock_cells {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  lassign $cell master x y orient input output
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set input_net [$block findNet $input]
+  if {$input_net eq "NULL"} {
+    error "eco: the input net $input of clock cell $name is gone"
+  }
+  [$inst findITerm A] connect $input_net
+  set output_net [$block findNet $output]
+  if {$output_net eq "NULL"} {
+    set output_net [odb::dbNet_create $block $output]
+    $output_net setSigType CLOCK
+  }
+  [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] connect $output_net
+  incr restored
+}
+puts "ECO: $restored clock tree cells restored"
 
 # Collect the added and removed cells
 set added {}
@@ -193,7 +237,8 @@ proc route_changed {cells label} {
 }
 
 # Repair with the released cells held
-# The repair then buffers and sizes only new logic, and no released cell moves. The test
+# The repair then buffers and sizes only new logic and the estimator's own cells, which are
+# placed again anyway, and no other released cell moves. The test
 # controls are freed for the slew repair, as in the routed ECO stage, since sign-off holds
 # their nets to the slew limit too. Hold cells are listed for the clock check's budget.
 set setup_margin 0.2
@@ -216,7 +261,7 @@ proc worst_of {side} {
 proc repair_new {label {only_failing 0}} {
   set held {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::before [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[dict exists $::before [$inst getName]] && ![string match "${::unit}*" [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -275,7 +320,8 @@ legalize_cells $movable
 
 # Join the unit's registers to their clock, reset and scan enable
 # A register of the unit takes the nearest leaf of the main clock tree that has room within
-# reach, up to the tree's cluster size of 20 sinks. The leaves are those nets of the main tree's
+# reach. A leaf takes no more sinks than it had when the tree was built and balanced, and 20 at
+# most, the tree's cluster size. The leaves are those nets of the main tree's
 # local trees that clocked released registers, so every register keeps the phase and group of its
 # clock. The unit has more registers than before, and those left over are clustered by place, 20
 # at most, each cluster on a new leaf driver of the same cell as its nearest leaf, from that leaf's
@@ -321,16 +367,16 @@ foreach name [dict keys $register_leaves] {
       incr sinks [expr {[[$iterm getMTerm] getName] eq "CLK"}]
     }
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    dict set leaves [$net getName] [list $net $sinks $x $y]
+    dict set leaves [$net getName] [list $net $sinks $x $y [expr {min($leaf_room, [dict get $register_leaves $name])}]]
   }
 }
 proc nearest_leaf {x y with_room} {
   set best {}
   set best_distance {}
   dict for {name leaf} $::leaves {
-    lassign $leaf net sinks lx ly
+    lassign $leaf net sinks lx ly room
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {(!$with_room || $sinks < $::leaf_room) && ($best eq {} || $distance < $best_distance)} {
+    if {(!$with_room || $sinks < $room) && ($best eq {} || $distance < $best_distance)} {
       set best $name
       set best_distance $distance
     }
@@ -338,21 +384,80 @@ proc nearest_leaf {x y with_room} {
   return [list $best $best_distance]
 }
 
+# Keep every leaf in the tree
+# A leaf that served only old registers of the unit takes the nearest of the unit's registers
+# first, so that no driver of the tree is left without sinks.
+set taken [dict create]
+dict for {name leaf} $leaves {
+  lassign $leaf net sinks lx ly room
+  if {$sinks > 0} {
+    continue
+  }
+  set best {}
+  set best_distance {}
+  foreach inst $unit_registers {
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  [$best findITerm CLK] connect $net
+  dict set taken [$best getName] 1
+  dict set leaves $name [list $net 1 $lx $ly $room]
+}
+
 # Fill the leaves within reach
 set left {}
 foreach inst $unit_registers {
+  if {[dict exists $taken [$inst getName]]} {
+    continue
+  }
   lassign [$inst getLocation] x y
   lassign [nearest_leaf $x $y 1] name distance
   if {$name eq {} || $distance > $leaf_reach} {
     lappend left $inst
     continue
   }
-  lassign [dict get $leaves $name] net sinks lx ly
+  lassign [dict get $leaves $name] net sinks lx ly room
   [$inst findITerm CLK] connect $net
-  dict set leaves $name [list $net [expr {$sinks + 1}] $lx $ly]
+  dict set leaves $name [list $net [expr {$sinks + 1}] $lx $ly $room]
 }
 
 # Cluster the rest on new leaves
+# A new leaf driver hangs on the nearest net of the level above the leaves that has taken fewer
+# than two new leaves, with the cell of that net's leaves, so that no such net grows by more than
+# two loads or by a long wire.
+set parents [dict create]
+dict for {name leaf} $leaves {
+  set leaf_driver [[[lindex $leaf 0] getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  if {[$parent getFirstOutput] ne "NULL"} {
+    lassign [[[$parent getFirstOutput] getInst] getLocation] px py
+    dict set parents [$parent getName] [list $parent [$leaf_driver getMaster] $px $py 0]
+  }
+}
+set parent_room 2
+proc nearest_parent {x y} {
+  set best {}
+  set best_distance {}
+  dict for {name parent} $::parents {
+    lassign $parent net master px py taken
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$taken < $::parent_room && ($best eq {} || $distance < $best_distance)} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no net of the clock tree's upper level has room for a new leaf"
+  }
+  return $best
+}
 set on_leaves [expr {[llength $unit_registers] - [llength $left]}]
 set new_leaves {}
 while {[llength $left]} {
@@ -372,12 +477,14 @@ while {[llength $left]} {
   set left [lmap inst $left { expr {$inst in $cluster ? [continue] : $inst} }]
   set cx [expr {round([tcl::mathop::+ {*}[lmap inst $cluster { lindex [$inst getLocation] 0 }]] / double([llength $cluster]))}]
   set cy [expr {round([tcl::mathop::+ {*}[lmap inst $cluster { lindex [$inst getLocation] 1 }]] / double([llength $cluster]))}]
-  set sibling [[[lindex [dict get $leaves [lindex [nearest_leaf $cx $cy 0] 0]] 0] getFirstOutput] getInst]
+  set parent_name [nearest_parent $cx $cy]
+  lassign [dict get $parents $parent_name] parent master px py taken
+  dict set parents $parent_name [list $parent $master $px $py [expr {$taken + 1}]]
   set index [llength $new_leaves]
-  set driver [odb::dbInst_create $block [$sibling getMaster] "clock_eco1_leaf_$index"]
+  set driver [odb::dbInst_create $block $master "clock_eco1_leaf_$index"]
   set net [odb::dbNet_create $block "clock_eco1_leaf_${index}_net"]
   $net setSigType CLOCK
-  [$driver findITerm A] connect [[$sibling findITerm A] getNet]
+  [$driver findITerm A] connect $parent
   [$driver findITerm Y] connect $net
   foreach inst $cluster {
     [$inst findITerm CLK] connect $net

@@ -278,15 +278,18 @@ item [expr {[llength $supply_pins] == 2 && [string match "* on met5" [lindex $su
 
 if {$stage eq "place"} {
   # Trace a pin through buffers to its driver
+  # A routed layout also has inverter pairs of repair and lockup latches on its scan links. An
+  # odd count of inverters on the way is reported as a driver of its own.
   proc source_of {iterm_or_net} {
     set net $iterm_or_net
     if {[string match *dbITerm* $iterm_or_net]} {
       set net [$iterm_or_net getNet]
     }
+    set inverted 0
     while {$net ne "NULL"} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
-          return [list port [$bterm getName]]
+          return [expr {$inverted ? {inverted {}} : [list port [$bterm getName]]}]
         }
       }
       set driver {}
@@ -299,17 +302,25 @@ if {$stage eq "place"} {
         return {none {}}
       }
       set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
       set input [$inst findITerm A]
-      set passes [regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]
+      set passes [regexp {__(bufbuf|buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $master]
+      set inverts [regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master]
       # Scan outputs are gated with scan_en at their ends
       if {[string match scan_out_gate_* [$inst getName]]} {
         set passes 1
       }
-      if {$input ne "NULL" && $passes} {
+      # Lockup latches pass the chain on from their data input
+      if {[regexp {__dlx} $master]} {
+        set input [$inst findITerm D]
+        set passes 1
+      }
+      if {$input ne "NULL" && ($passes || $inverts)} {
+        set inverted [expr {$inverted ^ $inverts}]
         set net [$input getNet]
         continue
       }
-      return [list pin $driver]
+      return [expr {$inverted ? {inverted {}} : [list pin $driver]}]
     }
     return {none {}}
   }

@@ -161,6 +161,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--output", required=True, help="spliced netlist")
     parser.add_argument("--report", required=True, help="lists of kept, removed and added registers and the chain edits")
+    parser.add_argument("--chains", required=True, help="chain list of the release layout, for each chain's clock")
     arguments = parser.parse_args()
     unit = arguments.unit
     outputs = read_outputs(arguments.lef)
@@ -400,19 +401,27 @@ def main():
         order.append(name)
 
     # Stitch the chains again
-    # The removed registers leave their chains. The chains that lost registers run through the unit, and
-    # they take the new registers, where their first removed register was, so that they end up with
-    # equal lengths. Every link that changed runs straight from the previous register's output to the
-    # next scan input.
+    # The removed registers leave their chains, and the new ones join the chains of their clock, so that
+    # those end up with equal lengths. A chain that lost registers takes its share where its first removed
+    # register was, and any other at its end. Every link that changed runs straight from the previous
+    # register's output to the next scan input.
+    chain_clocks = {}
+    for line in open(arguments.chains):
+        words = line.split()
+        if len(words) == 4 and words[0] == "chain":
+            chain_clocks[int(words[1])] = words[2]
+    if set(chain_clocks) != set(chains):
+        fail(f"{arguments.chains} lists chains {sorted(chain_clocks)}, the layout has {sorted(chains)}")
     lost = {index: sum(name in removed_set for name in members) for index, (members, _) in chains.items()}
-    crossing = sorted(index for index in chains if lost[index])
-    if added and not crossing:
-        fail("no scan chain runs through the unit")
+    unit_clocks = {chain_clocks[index] for index in chains if lost[index]}
+    if added and len(unit_clocks) != 1:
+        fail(f"the unit's registers sit on chains of clocks {sorted(unit_clocks)}, not one")
+    crossing = sorted(index for index in chains if chain_clocks[index] in unit_clocks)
     remaining = {index: len(chains[index][0]) - lost[index] for index in crossing}
     total = sum(remaining.values()) + len(added)
     shares = {}
     given = 0
-    for position, index in enumerate(crossing):
+    for position, index in enumerate(sorted(crossing, key=lambda index: remaining[index])):
         target = total * (position + 1) // len(crossing) - total * position // len(crossing)
         count = max(0, min(len(added) - given, target - remaining[index]))
         shares[index] = added[given:given + count]

@@ -2,12 +2,13 @@
 # Formal proof of one mutant against the RTL
 set -uo pipefail
 
-if [ $# -ne 2 ]; then
-    echo "usage: tests/mutants/prove.sh CASE_FOLDER WORK_FOLDER" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+    echo "usage: tests/mutants/prove.sh CASE_FOLDER WORK_FOLDER [RTL_ROOT]" >&2
     exit 2
 fi
 case_dir=$1
 work=$2
+root=${3:-.}
 name=$(basename "$case_dir")
 time_limit=900
 
@@ -23,8 +24,16 @@ done
 for tool in sby yosys patch; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
+# The patch names its file below the RTL root, which is the repository for release 1.0 and the
+# patched copy under build/ for later releases.
 target=$(sed -n '1s/^--- \(rtl\/[a-z_]*\.sv\)$/\1/p' "$case_dir/mutant.patch")
-[ -n "$target" ] && [ -f "$target" ] || fail "the patch names no RTL file on its first line"
+[ -n "$target" ] || fail "the patch names no RTL file on its first line"
+if [ "$root" = . ]; then
+    rtl_file=$target
+else
+    rtl_file=$root/$target
+fi
+[ -f "$rtl_file" ] || fail "$rtl_file not found"
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 # Work in the resolved folder, since patch writes no file through a symbolic link
@@ -43,16 +52,16 @@ strip_assertions() {
     [ $(($(wc -l < "$source") - $(wc -l < "$copy"))) -eq "$expected" ] || fail "stripping $source removed other lines"
 }
 
-for file in rtl/*.sv; do
+for file in "$root"/rtl/*.sv; do
     strip_assertions "$file" "$work/$(basename "$file")"
 done
 
 # Make the mutant
-patch -s -o "$work/mutant_full.sv" "$target" "$case_dir/mutant.patch" > "$work/patch.log" 2>&1 ||
-    fail "the patch does not apply to $target (see $work/patch.log)"
+patch -s -o "$work/mutant_full.sv" "$rtl_file" "$case_dir/mutant.patch" > "$work/patch.log" 2>&1 ||
+    fail "the patch does not apply to $rtl_file (see $work/patch.log)"
 strip_assertions "$work/mutant_full.sv" "$work/mutant.sv"
 cp "$case_dir/miter.sv" "$case_dir/proof.sby" "$work/"
-echo "mutant_proof: $name: $target with $(grep -c '^[-+][^-+]' "$case_dir/mutant.patch") changed lines, work in $work"
+echo "mutant_proof: $name: $rtl_file with $(grep -c '^[-+][^-+]' "$case_dir/mutant.patch") changed lines, work in $work"
 
 # Prove
 start=$SECONDS
