@@ -192,3 +192,9 @@ eco-mutant-proofs: $(ECO1_DIR)/sources.done $(ECO1_MUTANT_INPUTS)
 	echo "eco-mutant-proofs: eco1_bad_case ends in a counterexample, as it should"; \
 	if [ $$failed -ne 0 ]; then echo "eco-mutant-proofs: $$failed of $(words $(ECO1_MUTANT_CASES)) mutants not proved"; exit 1; fi; \
 	echo "eco-mutant-proofs: $(words $(ECO1_MUTANT_CASES)) of $(words $(ECO1_MUTANT_CASES)) mutants proved"
+
+# The release hand-off also writes the ECO layout's views
+# Only the top call adds them, since eco-handoff calls make handoff again for the ECO's folders.
+ifeq ($(HANDOFF_DIR),build/handoff)
+handoff: eco-handoff
+endif
