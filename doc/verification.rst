@@ -133,7 +133,8 @@ separately, and the bench prints the counts of each seed. The run of seeds 1,
 the 1.0 RTL at seeds 5 and 14, with 8 misled words each as in the 1.0 table,
 while seed 1 passes.
 
-On commit 7606c6b, with the patches in ``eco/`` not yet committed, it gave:
+On commit 2ba350e, with the patches committed, it gave the table below, the
+same as on commit 7606c6b with the patches not yet committed:
 
 ==== ===== ====== ======
 seed words misled result
