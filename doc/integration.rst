@@ -270,7 +270,8 @@ every stage of the flow. To time the block alone, use the hand-off copies
 instead, which need neither (see `Hand-off constraints`_).
 
 ``make handoff`` writes the views from the final layout into
-``build/handoff/`` and then reads them back:
+``build/handoff/``, and those of the release 1.1 layout into
+``build/eco1/handoff/``, and then reads each set back:
 
 ============================ ======================================================
 file                         content

@@ -20,6 +20,12 @@ r07B  (r06+)   ECO, subset  +1.200             0        +0.054 0        n/a    4
 r07C  a82f84a+ sign-off     +1.200             0        +0.054 0        0      40,788 cells, record only
 r08   d12ea38  sign-off     +1.200             0        +0.054 0        0      40,788 placed cells, 49.2%, PASS
 r09   222207d  sign-off     +1.200             0        +0.054 0        0      same layout and figures, PASS
+r10A  7606c6b+ ECO, global  -5.39 (global)     n/a      n/a    n/a      n/a   1.1 ECO, new cells unplaced
+r10C  7606c6b+ ECO, global  -0.63 (global)     -18.2    +0.065 0        n/a   estimator placed again
+r10E  7606c6b+ ECO, timing  +0.302             0        +0.061 0        n/a   clock slew 177.5 ps at tt
+r10F  7606c6b+ sign-off     +0.190             0        +0.051 0        0      1.1 ECO, 28 passed, 2 clock faults
+r10I  97f39c5  ECO          +0.236 (router)    0        +0.048 0        0      45,152 placed cells, checks pass
+r11   97f39c5  sign-off     +0.472             0        +0.051 0        0      1.1 ECO, 45,152 placed cells, PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -31,3 +37,9 @@ with the same layout, ``runs/signoff.csv`` and picture, in 4,338 s (the CI
 ran beside it). r07A ran antenna, slack and
 electrical, and DRC on its own; r07C ran the whole sign-off, which failed only
 its record and a stale pending row.
+
+Release 1.1: ``r10_eco1_layout.rst`` (the ECO stage's development runs A to
+I on the release database, in the working tree) and
+``r11_release_1_1.rst`` (the clean rebuild of 1.0 and the ECO's whole
+sign-off, SIGNOFF PASS for ``xcor`` and ``xcor_eco1``). The r10 and r11 ECO
+rows time the ECO layout; r10A and r10C stopped before detailed routing.

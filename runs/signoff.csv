@@ -13,3 +13,17 @@ xcor,setup_slack_ns,1.20036
 xcor,synth_cells,27055
 xcor,timed_endpoints,22306
 xcor,wire_length_um,1.94707e+06
+xcor_eco1,bench_samples_per_cycle,2
+xcor_eco1,cell_area_um2,434800
+xcor_eco1,core_area_um2,5.52651e+06
+xcor_eco1,die_area_um2,5.62936e+06
+xcor_eco1,excepted_endpoints,1224
+xcor_eco1,exceptions,17
+xcor_eco1,hold_slack_ns,0.0508
+xcor_eco1,max_delays_ns,12.5
+xcor_eco1,period_ns,12.5
+xcor_eco1,power_mw,107.486
+xcor_eco1,setup_slack_ns,0.472021
+xcor_eco1,synth_cells,29747
+xcor_eco1,timed_endpoints,24640
+xcor_eco1,wire_length_um,2.27605e+06

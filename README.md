@@ -8,41 +8,58 @@ and streams one strain word per gate to the host on its own clock. It is one
 flat sky130hd block with eight sky130 SRAM macros, built for 12.5 ns at ss
 1.60 V 100 C, with a scheduled clock skew on the SRAM read clocks.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of release 1.1](doc/images/layout_eco1.png)
 
-**Release 1.0 is commit d12ea38.** `make signoff` from a clean checkout of that
-commit ended in **SIGNOFF PASS** for `xcor` (run r08, `runs/r08_release_run.rst`),
-with the project's own checks passing and `signoff/pending` empty. Later
-commits add the run's record and documents, the mutant proofs below, and two
-script fixes that leave the layout as it is (the simulator target and the
-names of the clock check's tables). `make signoff` on a clean checkout of
-222207d, which holds all of these, also ended in SIGNOFF PASS with the same
-layout and figures (run r09).
+## Releases
+
+**Release 1.1** keeps 12 fraction bits in the logarithm of the peak search,
+so that the R1 speckle check meets its allowance at every seed from 1 to 20
+(`doc/eco_logarithm.rst`). It is a functional ECO on the routed database of
+release 1.0: the RTL and bench changes are patches in `eco/`, the ECO is the
+stage `make eco1-layout`, and `signoff/xcor_eco1.toml` signs off its layout
+with the same locked limits, a frozen table and its own goals.
+**Release 1.1 is commit 97f39c5** (with the records and documents of the
+commits after it). `make signoff` on a clean checkout of 97f39c5 rebuilt
+release 1.0 byte for byte and ended in **SIGNOFF PASS** for `xcor`, and the
+whole sign-off of the ECO layout ended in **SIGNOFF PASS** for `xcor_eco1`
+(30 passed), with the project's checks passing on both layouts (run r11,
+`runs/r11_release_1_1.rst`). The ECO's sign-off ran in the working tree on
+the ECO layout built at the same scripts from the identical 1.0 database; the
+clean checkout's own run of the ECO targets is recorded in r11 as far as it
+got. `signoff/pending` is empty.
+
+**Release 1.0 is commit d12ea38** (run r08, SIGNOFF PASS for `xcor`). Its
+figures stay in `runs/r08_release_run.rst`; `make` still rebuilds its
+database from the frozen RTL and scripts, and the clean rebuild in run r11
+gave the same final DEF and netlist, byte for byte.
 
 ## Targets and results
 
-Figures are from run r08 (`make signoff` on a clean checkout of d12ea38, 8
-threads) unless a row says otherwise. Timing that touches an SRAM rests on its
-typical-only view and is an estimate.
+Figures are from run r11 (release 1.1, the ECO layout of `xcor_eco1`) unless a
+row says otherwise; release 1.0's are in `runs/r08_release_run.rst`, and
+r11 compares the two. Timing that touches an SRAM rests on its typical-only
+view and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 12.5 ns (80 MHz) at ss 1.60 V 100 C, 5% OCV | setup slack +1.200 ns at ss (func), +6.632 ns (shift) | sign-off slack, r08 |
-| hold at ff 1.95 V -40 C, both modes | 0 ns with 0.05 ns uncertainty | +0.054 ns worst over all corners and modes | sign-off slack, r08 |
-| throughput | 2 samples per cycle | 2.0 | bench workload, r08 |
-| latency to the strain FIFO | constant, at most 31 cycles | 24 cycles exactly (RTL assertion); 382 to 399 ns at the host port | bench workload, r08 |
-| placed cells | about 37,000 | 40,788 (12 lanes; 27,045 after synthesis), of which 1,385 antenna diodes and 416 SRAM pin buffers | sign-off placement, r08 |
-| outline | about 1.5:1 at 46%, die at most 5,660,000 um2 | 3003.8 x 1874.1 um = 5,629,362 um2; core 1.61:1 | sign-off goals, r08 |
-| clk_smp insertion delay | at most 4.0 ns | 3.80 ns at ss, 1.61 ns at ff | clock check, r08 |
-| skew outside the schedule | at most 0.7 ns | 0.44 ns at ss, 0.39 ns at ff (4,932 flops) | clock check, r08 |
-| scheduled offsets | within 0.15 ns | REF 0.55 ns early, worst miss 0.069 ns; GS 0.45 ns early, worst miss 0.108 ns (ss) | clock check, r08 |
-| hold buffers | under 8% of cell area | 0.24% (212 cells) | clock check, r08 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.281% (5.06 mV), fed at the 136 met5 strap ends of each rail | sign-off ir, r08 |
-| power | | 101.3 mW at tt on the workload | sign-off power, r08 |
-| antenna | no violation | none | sign-off antenna, r08 |
-| DRC and LVS | clean | clean | sign-off drc, lvs, r08 |
-| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 30 of 30, 15 of 20 | sign-off, r08 |
-| surviving mutants | | 5 of 5 proved to change no output (k-induction) | `make mutant-proofs`, commit 148db8a |
+| clock | 12.5 ns (80 MHz) at ss 1.60 V 100 C, 5% OCV | setup slack +0.472 ns at ss (func), +6.227 ns (shift) | sign-off slack, r11 |
+| hold at ff 1.95 V -40 C, both modes | 0 ns with 0.05 ns uncertainty | +0.051 ns worst over all corners and modes | sign-off slack, r11 |
+| throughput | 2 samples per cycle | 2.0 | bench workload, r11 |
+| latency to the strain FIFO | constant, at most 31 cycles | 24 cycles exactly (RTL assertion); 382 to 399 ns at the host port | bench workload, r08; RTL assertions of 1.1 |
+| R1 speckle allowance | at least 100 words, at most 1 in 20 misled, every seed 1 to 20 | all 20 seeds pass, no misled word (1.0: 4 seeds miss) | `make speckle-seeds`, commit 2ba350e |
+| placed cells | about 37,000 | 45,152 (29,747 after synthesis) | sign-off placement, r11 |
+| outline | about 1.5:1 at 46%, die at most 5,660,000 um2 | 3003.8 x 1874.1 um = 5,629,362 um2 (unchanged); utilization 50.0% | sign-off goals, r11 |
+| clk_smp insertion delay | at most 4.0 ns | 3.965 ns at ss, 1.612 ns at ff | clock check, r11 |
+| skew outside the schedule | at most 0.7 ns | 0.603 ns at ss, 0.392 ns at ff (5,512 flops) | clock check, r11 |
+| scheduled offsets | within 0.15 ns | REF 0.55 ns early, worst miss 0.108 ns; GS 0.45 ns early, worst miss 0.075 ns (ss); GS 0.119 ns at ff | clock check, r11 |
+| hold buffers | under 8% of cell area | 0.26% (257 cells) | clock check, r11 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.328% (5.90 mV), fed at the 136 met5 strap ends of each rail | sign-off ir, r11 |
+| power | | 107.5 mW at tt on the workload | sign-off power, r11 |
+| antenna, DRC, LVS | clean | clean | sign-off, r11 |
+| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 29 of 30, 15 of 20 | sign-off, r11 |
+| surviving mutants | | 1.1: 3 of 3 estimator survivors proved (k-induction); 1.0: 5 of 5 | `make eco-mutant-proofs`, `make mutant-proofs` |
+| ECO size | goals of `signoff/xcor_eco1.toml` | 10,124 cells added (at most 12,855), 5,743 removed (8,092), 2,303 moved (6,527), 21,353 nets rerouted (27,213) | sign-off goals and frozen, r11 |
+| hand-off constraints | stand alone | read back at ss and ff in both modes, equal to sign-off's worst slacks to 0.0 ps on both layouts | `make handoff`, r11 |
 
 Sign-off's own `clock_skew_ns` figure (0.76 ns) spans every clock sink, the
 early SRAM read clocks of the schedule included; the target applies to the
@@ -50,38 +67,45 @@ flops outside the schedule, which the clock check measures.
 
 ## Status
 
-Signed off (run r08 on commit d12ea38, every sign-off check PASS or not
-applicable):
+Signed off: release 1.0 (`xcor`, runs r08 and r11) and release 1.1
+(`xcor_eco1`, run r11), every sign-off check PASS or not applicable:
 
-- Function: lock, design, bench (11 runs), coverage, mutants, gate-level
+- Function: lock, design, bench (11 runs each), coverage, mutants, gate-level
   simulation, RTL match and equivalence.
 - Timing: slack in `func` and `shift` at ss, tt and ff, electrical limits,
   clocks, crossings, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antenna, DRC, LVS, parasitics,
-  power, IR drop, goals and the record.
+  power, IR drop, goals, the record, and for 1.1 the frozen table against
+  the 1.0 layout.
 
-The project's own checks pass on the same run, and each is seen to fail on its
-bad-input case: floorplan and scan targets, clock targets (insertion, skew,
-offsets, hold-buffer share), scan shift through every chain, the four-state
-reset check, the feed points of the drop analysis, and the hand-off
-read-back. The hand-off views (`make handoff`) are written from the final
-database and read back.
+The project's own checks pass on both layouts, and each is seen to fail on
+its bad-input case: floorplan and scan targets, clock targets (insertion,
+skew, offsets, hold-buffer share), scan shift through every chain, the
+four-state reset check, the feed points of the drop analysis, the frozen
+table, the logarithm bound, and the hand-off read-backs.
 
 Open and known weaknesses:
 
-- The R1 speckle check passes on the bench's seed, but over 20 seeds
-  (`make speckle-seeds`) seeds 5 and 14 mislead 8 words each, over the 1-in-20
-  allowance. The cause is the logarithm's precision in the peak search
-  (`doc/verification.rst`). The RTL is frozen, so the estimator stays as
-  specified and the two seeds stand as listed misses. A scratch experiment
-  outside the repository, not a committed run, found no misled word with 10
-  fraction bits in the logarithm.
-- Two steps of the mutant proofs (the strain product of gate control for the
-  two estimator mutants) are argued, not proved: the solvers did not finish
-  the multipliers within 10 minutes.
-- Sign-off's RTL check compares 310 of 15,797 points (multiplier bits of the
-  lanes) on 20,000 random cycles, not by proof; the equivalence check of the
-  placed netlist against the RTL (`make equivalence`) proves all of them.
+- The ECO added 50 leaf drivers to the clock tree (`clock_eco1_leaf_*`) for
+  the estimator's 580 more registers, so the tree is not kept cell for cell.
+  The frozen table lists them, with the estimator and 1,544 released cells of
+  its old cones, as exceptions with their reason. Insertion delay is 35 ps
+  inside its limit and skew 97 ps, smaller margins than 1.0's (200 and 260 ps).
+- The 1.1 logarithm bounds the order of two neighbouring scores (a swing of
+  0.162 units of 1/64 against the smallest misled fall of 0.175); it does not
+  bound the offset of a flat peak or a decision within 0.11 units of the
+  threshold. `thr` of 1 or more now rejects every gate, where 1.0's rounding
+  let some pass.
+- The 1.1 estimator serves exactly 12 lanes. Its synthesis derates late paths
+  by 20%, where 1.0's took 10%.
+- The strain-product step of the estimator mutant proofs (1.0 and 1.1) is
+  argued, not proved: the solvers did not finish the multipliers within 10
+  minutes.
+- The hand-off SDCs take one reference pin a mode; sign-off picks one a
+  corner, up to 5 ps away at ss and tt.
+- Sign-off's RTL check compares some multiplier points of the lanes on
+  random cycles, not by proof; the equivalence check of the placed netlist
+  proves them.
 - Capture cycles (`test_mode` 1, `scan_en` 0) are constrained by neither SDC.
 - The clock check holds the ff offsets against the ss offsets scaled by the
   ratio of mean flop arrivals, a rule of the project's own.
@@ -94,16 +118,23 @@ The test command is `make ci`; CI runs it through `.ci/run`. It runs the
 sign-off's function checks (lock, design, bench, coverage, mutants),
 synthesis, floorplan and placement with the floorplan, scan and log checks,
 the equivalence of the placed netlist to the RTL, the early sign-off on the
-placed layout, the four-state reset check and the mutant proofs. It takes
-about 9 minutes.
+placed layout, the four-state reset check and the mutant proofs, and for
+release 1.1 the logarithm bound with its bad case, the sign-off's lock,
+design and bench checks of the patched copy and its mutant proofs. It took
+772 s on a clean checkout of 97f39c5 with an empty HOME.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (synthesis,
 floorplan, placement, clock tree, routing, ECO, finish), runs the project's
 own checks, writes the hand-off views (`make handoff`: GDS, LEF, Liberty for
-three corners, netlist with and without supplies, SPEF for each corner, SDC
-for both modes, scan chain list) and runs the whole sign-off with `--record`.
-It took 49 minutes in r08. Every stage writes under `build/` and is redone when
-the content of its inputs changes.
+three corners, netlist with and without supplies, SPEF for each corner,
+standalone SDC for both modes, scan chain list) and runs the whole sign-off
+with `--record`; then it does the same for release 1.1: the ECO's mutant
+proofs, `make eco1-layout` on the routed 1.0 database, the checks on the ECO
+layout, its hand-off views in `build/eco1/handoff/`, and the sign-off of
+`signoff/xcor_eco1.toml`. Its 1.0 part took 70 minutes in r11 beside other
+runs. Every stage writes under `build/` and is redone when the content of its
+inputs changes. `make speckle-seeds` runs the speckle check over seeds 1 to
+20 on both releases.
 
 The project needs the installed sign-off command `signoff`, the sky130 kit in
 `$PDK_ROOT`, OpenROAD, KLayout, SymbiYosys with Yosys and Yices, and the
@@ -113,13 +144,14 @@ tool runs each step.
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | reference model and self-checking testbench |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file (frozen) |
+| `tb/` | reference model and self-checking testbench of release 1.0 (frozen) |
+| `eco/` | release 1.1: RTL and bench patches, the design file of the patched copy, the logarithm tables and its make rules |
 | `tests/` | scan-shift and four-state benches, mutant proofs, the speckle seed script, and the bad-input cases of the project's checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages, and the functional ECO of release 1.1 |
 | `scripts/` | the project's own checks, tables and pictures |
-| `signoff/` | sign-off configuration, locked limits, supply feed points and the list of open items |
-| `doc/` | specification, interface specification, integration notes, design review, skew schedule, verification |
+| `signoff/` | sign-off configurations of both releases, locked limits, supply feed points, the ECO's frozen table and the list of open items |
+| `doc/` | specification, interface specification, release 1.1 plan, integration notes, design review, skew schedule, verification |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the flow's tools |
