@@ -18,15 +18,16 @@ so that the R1 speckle check meets its allowance at every seed from 1 to 20
 release 1.0: the RTL and bench changes are patches in `eco/`, the ECO is the
 stage `make eco1-layout`, and `signoff/xcor_eco1.toml` signs off its layout
 with the same locked limits, a frozen table and its own goals.
+
 **Release 1.1 is commit 97f39c5** (with the records and documents of the
-commits after it). `make signoff` on a clean checkout of 97f39c5 rebuilt
-release 1.0 byte for byte and ended in **SIGNOFF PASS** for `xcor`, and the
-whole sign-off of the ECO layout ended in **SIGNOFF PASS** for `xcor_eco1`
-(30 passed), with the project's checks passing on both layouts (run r11,
-`runs/r11_release_1_1.rst`). The ECO's sign-off ran in the working tree on
-the ECO layout built at the same scripts from the identical 1.0 database; the
-clean checkout's own run of the ECO targets is recorded in r11 as far as it
-got. `signoff/pending` is empty.
+commits after it). `make signoff` on a clean checkout of 97f39c5 rebuilt the
+release 1.0 database (equal byte for byte to the working tree's) and ended in
+**SIGNOFF PASS** for `xcor`, and the whole sign-off of the ECO layout ended in
+**SIGNOFF PASS** for `xcor_eco1` (30 passed), with the project's checks
+passing on both layouts (run r11, `runs/r11_release_1_1.rst`). The ECO's
+sign-off ran in the working tree on the ECO layout built at the same scripts
+from the identical 1.0 database; the clean checkout's own run of the ECO
+targets is recorded in r11 as far as it got. `signoff/pending` is empty.
 
 **Release 1.0 is commit d12ea38** (run r08, SIGNOFF PASS for `xcor`). Its
 figures stay in `runs/r08_release_run.rst`; `make` still rebuilds its
