@@ -230,13 +230,9 @@ reasons:
 
 For the last two, the proof ends before the strain product of gate control,
 because neither Yices nor Z3 finished the two copies of its multipliers within
-10 minutes. That step is argued, not proved. The product registers load
-``decide_report`` at the end of the cycle in which ``decide_valid`` is high,
-where the proof holds it equal, and ``word_data`` carries the product to the
-host port two cycles after ``decide_valid`` with ``word_valid``, through the
-same registers in both copies. The host port reads
-``word_data`` only with ``word_valid``, and the gate-state banks write
-``state_write_data`` only with ``state_write``.
+10 minutes. That step has a proof of its own, ``tests/mutants/product_step``,
+which serves every estimator mutant of 1.0 and 1.1 (see *Strain product
+step* below).
 
 ``tests/mutants/bad_case`` holds ``pre_in_trace`` stuck at 0, which does
 change the filter's output once a trace runs. Its proof must end in a
@@ -291,8 +287,9 @@ and ``est_peak`` from the same terms and quotient bits at the edge at which
 ``quotient_done`` is high, and ``est_valid`` is high in exactly the following
 cycle. The proofs again end before the strain product of gate control,
 because with the new settings neither Yices nor Z3 finished it within 10
-minutes either. Gate control is unchanged, so the argument of 1.0 for that
-step holds, and that step is argued, not proved.
+minutes either. Gate control is unchanged, and ``make eco-mutant-proofs``
+runs the proof of that step (*Strain product step*, below) again on the
+patched sources.
 
 ``tests/mutants/eco1_bad_case`` inverts the sign of ``est_offset`` in the
 result register, which changes ``state_write_data`` while ``state_write`` is
@@ -307,3 +304,44 @@ enable, so the bit is cleared in every cycle without ``quotient_done``. Like
 the survivor that loads ``est_offset`` in every cycle, it changes
 ``est_offset`` only while ``est_valid`` is low, and the same miter proves
 it.
+
+Strain product step
+~~~~~~~~~~~~~~~~~~~
+
+Each estimator mutant's proof (two of 1.0, three of 1.1) holds, in every
+cycle from the common start state, ``est_valid``, ``est_gate``,
+``est_trace``, ``est_interp_off``, ``est_positive`` and ``est_margin`` equal
+in both copies, and ``est_peak`` and ``est_offset`` equal whenever
+``est_valid`` is high; each of the five holds one of those two
+unconditionally and the other with ``est_valid``. Those are the estimator's
+output registers, which gate control reads. ``tests/mutants/product_step``
+proves the rest of the way to the block's outputs by assume-guarantee: two
+copies of gate control (the second the same module under another name, the
+only change of its ``mutant.patch``) start in one state, share every input
+but ``est_peak`` and ``est_offset``, and may differ in those two only while
+``est_valid`` is low. The proof holds every output of gate control equal as
+the block reads it: ``state_write_data`` with ``state_write``, and
+``word_data``, the strain product, with ``word_valid``.
+
+The solver is spared the two multipliers. The proof job cuts the four
+product registers of the two copies free (``cutpoint``), and the miter
+assumes congruence in their place: when both copies had equal
+``decide_report`` and equal bytes of ``decide_scale`` at one edge, they hold
+equal products after it. Two further copies of the same two modules, left
+whole, prove in the same job that each product register loads exactly
+``25'(decide_report * {0, byte of decide_scale})`` of the edge before, at
+every edge. The products are therefore one function of the operands in both
+modules, which is what makes the congruence assumption hold. The job checks
+that it made exactly four cut points and that there were none before.
+
+``tests/mutants/product_step_bad`` multiplies by the low byte of the scale
+in place of the high byte in the second module. With the cut alone the
+comparison would pass it; the whole copies catch it, and its proof must end
+in a counterexample on a product function check (``function_high_b``, one
+cycle after the start). ``make mutant-proofs`` and ``make
+eco-mutant-proofs`` run both, on the 1.0 sources and on the patched copy,
+and fail if the first is not proved or the second ends any other way. Each
+took 1 to 2 s in both targets on the commit that added them. So the estimator mutants' equivalence is proved up to the
+host port; what rests on reasoning is only the composition of the two
+proofs, which share the start state and meet at the estimator's output
+registers.

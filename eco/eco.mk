@@ -176,7 +176,7 @@ ECO1_MUTANT_INPUTS := tests/mutants/prove.sh $(foreach case,$(ECO1_MUTANT_CASES)
   $(addprefix tests/mutants/$(case)/,mutant.patch miter.sv proof.sby))
 
 .PHONY: eco-mutant-proofs
-eco-mutant-proofs: $(ECO1_DIR)/sources.done $(ECO1_MUTANT_INPUTS)
+eco-mutant-proofs: $(ECO1_DIR)/sources.done $(ECO1_MUTANT_INPUTS) $(PRODUCT_STEP_INPUTS)
 	mkdir -p $(ECO1_MUTANT_DIR)
 	failed=0; \
 	for case in $(ECO1_MUTANT_CASES); do \
@@ -192,6 +192,7 @@ eco-mutant-proofs: $(ECO1_DIR)/sources.done $(ECO1_MUTANT_INPUTS)
 	echo "eco-mutant-proofs: eco1_bad_case ends in a counterexample, as it should"; \
 	if [ $$failed -ne 0 ]; then echo "eco-mutant-proofs: $$failed of $(words $(ECO1_MUTANT_CASES)) mutants not proved"; exit 1; fi; \
 	echo "eco-mutant-proofs: $(words $(ECO1_MUTANT_CASES)) of $(words $(ECO1_MUTANT_CASES)) mutants proved"
+	$(call product_step_proof,$(ECO1_MUTANT_DIR),$(ECO1_DIR),eco-mutant-proofs)
 
 # The release hand-off also writes the ECO layout's views
 # Only the top call adds them, since eco-handoff calls make handoff again for the ECO's folders.

@@ -125,8 +125,30 @@ MUTANT_DIR ?= $(CHECKS_DIR)/mutants
 MUTANT_INPUTS := $(RTL_FILES) tests/mutants/prove.sh $(foreach case,$(MUTANT_CASES) bad_case,\
   $(addprefix tests/mutants/$(case)/,mutant.patch miter.sv proof.sby))
 
+# Strain product step of the estimator mutants
+# The estimator mutants' proofs end at the strain product of gate control. product_step proves that
+# step for all of them: two copies of gate control, whose inputs stand in the relation that those
+# proofs hold at the estimator's outputs, give equal outputs, word_data included. Its product
+# registers are cut free under a congruence assumption, which whole copies in the same proof tie to
+# the product's function. product_step_bad multiplies by the wrong byte of the scale in the second
+# module, so its proof must end in a counterexample on a product function check.
+# Arguments: work folder, RTL root, target name.
+PRODUCT_STEP_INPUTS := $(foreach case,product_step product_step_bad,\
+  $(addprefix tests/mutants/$(case)/,mutant.patch miter.sv proof.sby))
+define product_step_proof
+	tests/mutants/prove.sh tests/mutants/product_step $(1)/product_step $(2)
+	if tests/mutants/prove.sh tests/mutants/product_step_bad $(1)/product_step_bad $(2) > $(1)/product_step_bad.log 2>&1; then \
+	  cat $(1)/product_step_bad.log; echo "$(3): the product step passed a wrong product"; exit 1; \
+	fi; \
+	cat $(1)/product_step_bad.log; \
+	grep -q 'failed assertion miter.function_' $(1)/product_step_bad.log; \
+	grep -q 'NOT PROVED: counterexample' $(1)/product_step_bad.log; \
+	echo "$(3): product_step_bad ends in a counterexample, as it should"
+	@echo "$(3): the strain product step of the estimator mutants proved"
+endef
+
 .PHONY: mutant-proofs
-mutant-proofs: $(MUTANT_INPUTS)
+mutant-proofs: $(MUTANT_INPUTS) $(PRODUCT_STEP_INPUTS)
 	mkdir -p $(MUTANT_DIR)
 	failed=0; \
 	for case in $(MUTANT_CASES); do \
@@ -141,3 +163,4 @@ mutant-proofs: $(MUTANT_INPUTS)
 	echo "mutant-proofs: bad_case ends in a counterexample, as it should"; \
 	if [ $$failed -ne 0 ]; then echo "mutant-proofs: $$failed of $(words $(MUTANT_CASES)) mutants not proved"; exit 1; fi; \
 	echo "mutant-proofs: $(words $(MUTANT_CASES)) of $(words $(MUTANT_CASES)) mutants proved"
+	$(call product_step_proof,$(MUTANT_DIR),.,mutant-proofs)

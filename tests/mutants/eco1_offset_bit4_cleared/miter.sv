@@ -311,7 +311,8 @@ module miter #(
 
   // Compare the outputs of gate control as the block reads them
   // The gate-state banks take state_write_data only with state_write. word_data is left out,
-  // because neither solver finishes the strain product within 10 minutes.
+  // because neither solver finishes the strain product within 10 minutes. tests/mutants/product_step
+  // proves that step from the estimator outputs that this proof holds.
   always_comb begin
     output_ready: assert (gold_ready == mutant_ready);
     output_sweep: assert (gold_sweep == mutant_sweep);

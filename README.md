@@ -58,7 +58,7 @@ view and is an estimate.
 | power | | 107.5 mW at tt on the workload | sign-off power, r11 |
 | antenna, DRC, LVS | clean | clean | sign-off, r11 |
 | coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 29 of 30, 15 of 20 | sign-off, r11 |
-| surviving mutants | | 1.1: 3 of 3 estimator survivors proved (k-induction); 1.0: 5 of 5 | `make eco-mutant-proofs`, `make mutant-proofs` |
+| surviving mutants | | 1.1: 3 of 3 estimator survivors proved (k-induction); 1.0: 5 of 5; the strain product step after the estimator proved for both | `make eco-mutant-proofs`, `make mutant-proofs` |
 | ECO size | goals of `signoff/xcor_eco1.toml` | 10,124 cells added (at most 12,855), 5,743 removed (8,092), 2,303 moved (6,527), 21,353 nets rerouted (27,213) | sign-off goals and frozen, r11 |
 | hand-off constraints | stand alone | read back at ss and ff in both modes, equal to sign-off's worst slacks to 0.0 ps on both layouts | `make handoff`, r11 |
 
@@ -99,9 +99,11 @@ Open and known weaknesses:
   let some pass.
 - The 1.1 estimator serves exactly 12 lanes. Its synthesis derates late paths
   by 20%, where 1.0's took 10%.
-- The strain-product step of the estimator mutant proofs (1.0 and 1.1) is
-  argued, not proved: the solvers did not finish the multipliers within 10
-  minutes.
+- The estimator mutant proofs (1.0 and 1.1) end at gate control's strain
+  product, which a proof of its own (`tests/mutants/product_step`) takes to
+  the host port with the product registers cut under a congruence
+  assumption; the composition of the two proofs at the estimator's output
+  registers is argued, not run as one proof.
 - The hand-off SDCs take one reference pin a mode; sign-off picks one a
   corner, up to 5 ps away at ss and tt.
 - Sign-off's RTL check compares some multiplier points of the lanes on
