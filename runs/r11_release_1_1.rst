@@ -99,11 +99,13 @@ nets_rerouted    3 x (7,711 + 859 + 501)                  27,213   21,353
 ================ ======================================== ======== ========
 
 The netlist update kept 409 released cells of the estimator in new sizes
-(``cells_resized``), and the frozen table names 1,544 released cells outside
+(``cells_resized``), and the frozen table names 1,538 released cells outside
 the estimator: repair buffers, inverter pairs and gates of the old cones
 that went or were placed again. Besides the estimator's cells, the ECO added
 50 leaf drivers to the clock tree (``clock_eco1_leaf_*``), which the frozen
 table lists as an exception with its reason.
+(This record first said 1,544; run r12 counted the committed table's
+1,538 names.)
 
 Worst paths
 -----------
@@ -165,4 +167,5 @@ speckle seeds that miss, 1 to 20 4 (4, 5, 13, 14)       0
 
 Not run or not judged here: density rules, the insides of the SRAMs, and any
 timing beyond the SRAM's typical-only view. The clean checkout's own run of
-the ECO targets was still running when these records were written.
+the ECO targets was still running when these records were written. Its
+result was lost; run r12 repeated the whole ``make signoff`` in one command.

@@ -26,6 +26,8 @@ r10E  7606c6b+ ECO, timing  +0.302             0        +0.061 0        n/a   cl
 r10F  7606c6b+ sign-off     +0.190             0        +0.051 0        0      1.1 ECO, 28 passed, 2 clock faults
 r10I  97f39c5  ECO          +0.236 (router)    0        +0.048 0        0      45,152 placed cells, checks pass
 r11   97f39c5  sign-off     +0.472             0        +0.051 0        0      1.1 ECO, 45,152 placed cells, PASS
+r12A  3460992  sign-off     +0.472             0        +0.051 0        0      clean make signoff, both PASS, no lock
+r12B  3460992  sign-off     +0.472             0        +0.051 0        0      clean make signoff, 29 and 30 passed, PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -43,3 +45,6 @@ I on the release database, in the working tree) and
 ``r11_release_1_1.rst`` (the clean rebuild of 1.0 and the ECO's whole
 sign-off, SIGNOFF PASS for ``xcor`` and ``xcor_eco1``). The r10 and r11 ECO
 rows time the ECO layout; r10A and r10C stopped before detailed routing.
+``r12_release_1_1_clean.rst``: one ``make signoff`` on clean checkouts of
+3460992, which rebuilt 1.0, the ECO and both sign-offs in one command;
+r12A had no locked limits beside its checkout, r12B had them.

@@ -19,48 +19,52 @@ release 1.0: the RTL and bench changes are patches in `eco/`, the ECO is the
 stage `make eco1-layout`, and `signoff/xcor_eco1.toml` signs off its layout
 with the same locked limits, a frozen table and its own goals.
 
-**Release 1.1 is commit 97f39c5** (with the records and documents of the
-commits after it). `make signoff` on a clean checkout of 97f39c5 rebuilt the
-release 1.0 database (equal byte for byte to the working tree's) and ended in
-**SIGNOFF PASS** for `xcor`, and the whole sign-off of the ECO layout ended in
-**SIGNOFF PASS** for `xcor_eco1` (30 passed), with the project's checks
-passing on both layouts (run r11, `runs/r11_release_1_1.rst`). The ECO's
-sign-off ran in the working tree on the ECO layout built at the same scripts
-from the identical 1.0 database; the clean checkout's own run of the ECO
-targets is recorded in r11 as far as it got. `signoff/pending` is empty.
+**Release 1.1 is commit 3460992.** Its layouts are built from the same files
+as at commit 97f39c5, where the ECO was closed; 3460992 adds the proof of the
+strain product step to the mutant proofs. One `make signoff` on a clean
+checkout of 3460992, with an empty `build/` folder, rebuilt release 1.0, ran
+its checks and its whole sign-off, then built the ECO on that database, ran
+the checks on the ECO layout and its whole sign-off, and ended in
+**SIGNOFF PASS** for `xcor` (29 passed) and **SIGNOFF PASS** for `xcor_eco1`
+(30 passed), with the project's checks passing on both layouts, in
+80 minutes (run r12B, `runs/r12_release_1_1_clean.rst`). Its figures,
+reports and `runs/signoff.csv` equal those of run r11
+(`runs/r11_release_1_1.rst`), which gives the ECO's detail and the 1.0
+against 1.1 table. `signoff/pending` is empty.
 
 **Release 1.0 is commit d12ea38** (run r08, SIGNOFF PASS for `xcor`). Its
 figures stay in `runs/r08_release_run.rst`; `make` still rebuilds its
-database from the frozen RTL and scripts, and the clean rebuild in run r11
-gave the same final DEF and netlist, byte for byte.
+database from the frozen RTL and scripts; the clean rebuild in run r11
+gave the same final DEF and netlist, byte for byte, and run r12 its sign-off
+figures again.
 
 ## Targets and results
 
-Figures are from run r11 (release 1.1, the ECO layout of `xcor_eco1`) unless a
-row says otherwise; release 1.0's are in `runs/r08_release_run.rst`, and
-r11 compares the two. Timing that touches an SRAM rests on its typical-only
+Figures are from run r12B (release 1.1, the ECO layout of `xcor_eco1`, equal
+to run r11's) unless a row says otherwise; release 1.0's are in
+`runs/r08_release_run.rst`, and r11 compares the two. Timing that touches an SRAM rests on its typical-only
 view and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 12.5 ns (80 MHz) at ss 1.60 V 100 C, 5% OCV | setup slack +0.472 ns at ss (func), +6.227 ns (shift) | sign-off slack, r11 |
-| hold at ff 1.95 V -40 C, both modes | 0 ns with 0.05 ns uncertainty | +0.051 ns worst over all corners and modes | sign-off slack, r11 |
-| throughput | 2 samples per cycle | 2.0 | bench workload, r11 |
+| clock | 12.5 ns (80 MHz) at ss 1.60 V 100 C, 5% OCV | setup slack +0.472 ns at ss (func), +6.227 ns (shift) | sign-off slack, r12B |
+| hold at ff 1.95 V -40 C, both modes | 0 ns with 0.05 ns uncertainty | +0.051 ns worst over all corners and modes | sign-off slack, r12B |
+| throughput | 2 samples per cycle | 2.0 | bench workload, r12B |
 | latency to the strain FIFO | constant, at most 31 cycles | 24 cycles exactly (RTL assertion); 382 to 399 ns at the host port | bench workload, r08; RTL assertions of 1.1 |
 | R1 speckle allowance | at least 100 words, at most 1 in 20 misled, every seed 1 to 20 | all 20 seeds pass, no misled word (1.0: 4 seeds miss) | `make speckle-seeds`, commit 2ba350e |
-| placed cells | about 37,000 | 45,152 (29,747 after synthesis) | sign-off placement, r11 |
-| outline | about 1.5:1 at 46%, die at most 5,660,000 um2 | 3003.8 x 1874.1 um = 5,629,362 um2 (unchanged); utilization 50.0% | sign-off goals, r11 |
-| clk_smp insertion delay | at most 4.0 ns | 3.965 ns at ss, 1.612 ns at ff | clock check, r11 |
-| skew outside the schedule | at most 0.7 ns | 0.603 ns at ss, 0.392 ns at ff (5,512 flops) | clock check, r11 |
-| scheduled offsets | within 0.15 ns | REF 0.55 ns early, worst miss 0.108 ns; GS 0.45 ns early, worst miss 0.075 ns (ss); GS 0.119 ns at ff | clock check, r11 |
-| hold buffers | under 8% of cell area | 0.26% (257 cells) | clock check, r11 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.328% (5.90 mV), fed at the 136 met5 strap ends of each rail | sign-off ir, r11 |
-| power | | 107.5 mW at tt on the workload | sign-off power, r11 |
-| antenna, DRC, LVS | clean | clean | sign-off, r11 |
-| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 29 of 30, 15 of 20 | sign-off, r11 |
+| placed cells | about 37,000 | 45,152 (29,747 after synthesis) | sign-off placement, r12B |
+| outline | about 1.5:1 at 46%, die at most 5,660,000 um2 | 3003.8 x 1874.1 um = 5,629,362 um2 (unchanged); utilization 50.0% | sign-off goals, r12B |
+| clk_smp insertion delay | at most 4.0 ns | 3.965 ns at ss, 1.612 ns at ff | clock check, r12B |
+| skew outside the schedule | at most 0.7 ns | 0.603 ns at ss, 0.392 ns at ff (5,512 flops) | clock check, r12B |
+| scheduled offsets | within 0.15 ns | REF 0.55 ns early, worst miss 0.108 ns; GS 0.45 ns early, worst miss 0.075 ns (ss); GS 0.119 ns at ff | clock check, r12B |
+| hold buffers | under 8% of cell area | 0.26% (257 cells) | clock check, r12B |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.328% (5.90 mV), fed at the 136 met5 strap ends of each rail | sign-off ir, r12B |
+| power | | 107.5 mW at tt on the workload | sign-off power, r12B |
+| antenna, DRC, LVS | clean | clean | sign-off, r12B |
+| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 29 of 30, 15 of 20 | sign-off, r12B |
 | surviving mutants | | 1.1: 3 of 3 estimator survivors proved (k-induction); 1.0: 5 of 5; the strain product step after the estimator proved for both | `make eco-mutant-proofs`, `make mutant-proofs` |
-| ECO size | goals of `signoff/xcor_eco1.toml` | 10,124 cells added (at most 12,855), 5,743 removed (8,092), 2,303 moved (6,527), 21,353 nets rerouted (27,213) | sign-off goals and frozen, r11 |
-| hand-off constraints | stand alone | read back at ss and ff in both modes, equal to sign-off's worst slacks to 0.0 ps on both layouts | `make handoff`, r11 |
+| ECO size | goals of `signoff/xcor_eco1.toml` | 10,124 cells added (at most 12,855), 5,743 removed (8,092), 2,303 moved (6,527), 21,353 nets rerouted (27,213) | sign-off goals and frozen, r12B |
+| hand-off constraints | stand alone | read back at ss and ff in both modes, equal to sign-off's worst slacks to 0.0 ps on both layouts | `make handoff`, r12B |
 
 Sign-off's own `clock_skew_ns` figure (0.76 ns) spans every clock sink, the
 early SRAM read clocks of the schedule included; the target applies to the
@@ -68,8 +72,8 @@ flops outside the schedule, which the clock check measures.
 
 ## Status
 
-Signed off: release 1.0 (`xcor`, runs r08 and r11) and release 1.1
-(`xcor_eco1`, run r11), every sign-off check PASS or not applicable:
+Signed off: release 1.0 (`xcor`, runs r08, r11 and r12B) and release 1.1
+(`xcor_eco1`, runs r11 and r12B), every sign-off check PASS or not applicable:
 
 - Function: lock, design, bench (11 runs each), coverage, mutants, gate-level
   simulation, RTL match and equivalence.
@@ -89,7 +93,7 @@ Open and known weaknesses:
 
 - The ECO added 50 leaf drivers to the clock tree (`clock_eco1_leaf_*`) for
   the estimator's 580 more registers, so the tree is not kept cell for cell.
-  The frozen table lists them, with the estimator and 1,544 released cells of
+  The frozen table lists them, with the estimator and 1,538 released cells of
   its old cones, as exceptions with their reason. Insertion delay is 35 ps
   inside its limit and skew 97 ps, smaller margins than 1.0's (200 and 260 ps).
 - The 1.1 logarithm bounds the order of two neighbouring scores (a swing of
@@ -123,8 +127,9 @@ synthesis, floorplan and placement with the floorplan, scan and log checks,
 the equivalence of the placed netlist to the RTL, the early sign-off on the
 placed layout, the four-state reset check and the mutant proofs, and for
 release 1.1 the logarithm bound with its bad case, the sign-off's lock,
-design and bench checks of the patched copy and its mutant proofs. It took
-772 s on a clean checkout of 97f39c5 with an empty HOME.
+design and bench checks of the patched copy and its mutant proofs, each with
+the proof of the strain product step. It took 489 s on a clean checkout of
+3460992 with an empty HOME.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (synthesis,
 floorplan, placement, clock tree, routing, ECO, finish), runs the project's
@@ -134,8 +139,8 @@ standalone SDC for both modes, scan chain list) and runs the whole sign-off
 with `--record`; then it does the same for release 1.1: the ECO's mutant
 proofs, `make eco1-layout` on the routed 1.0 database, the checks on the ECO
 layout, its hand-off views in `build/eco1/handoff/`, and the sign-off of
-`signoff/xcor_eco1.toml`. Its 1.0 part took 70 minutes in r11 beside other
-runs. Every stage writes under `build/` and is redone when the content of its
+`signoff/xcor_eco1.toml`. It took 80 minutes in run r12A and 80 in r12B,
+which ran beside each other for part of the time. Every stage writes under `build/` and is redone when the content of its
 inputs changes. `make speckle-seeds` runs the speckle check over seeds 1 to
 20 on both releases.
 
