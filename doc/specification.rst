@@ -382,6 +382,25 @@ the falling edge. Every read therefore has half a cycle from the falling edge
 to the next rising edge to pass the six-way bank mux into the next-window
 register. The bank select is registered with the read.
 
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+From release 1.2, a clock pin of an SRAM (``clk0`` of the write port,
+``clk1`` of the read port) pulses only in a cycle that selects its port, and
+exactly once in each such cycle. A cycle selects a port when the port's chip
+select (``csb0`` or ``csb1``) is low at the ``clk_smp`` rising edge that ends
+the cycle. Each pin has a latch-based clock gate of its own in ``xcor_sram``
+(``xcor_sram_clock_gate``, a ``sky130_fd_sc_hd__dlclkp_4``), whose enable is
+the inverse of the port's chip select.
+
+The rule has no exception. It holds in ``func`` and in ``shift``, in capture
+cycles and in reset. Unlike the core's clock gates, the SRAM clock gates have
+no test enable and are not opened in ``shift``, so in scan shift a pin pulses
+only where the shifted state drives its chip select low, and the macros take
+the same accesses as in releases 1.0 and 1.1. While the core is in reset no
+chip select is low, so no pin pulses. In releases 1.0 and 1.1 both pins take
+every ``clk_smp`` edge.
+
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 

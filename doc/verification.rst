@@ -345,3 +345,73 @@ took 1 to 2 s in both targets on the commit that added them. So the estimator mu
 host port; what rests on reasoning is only the composition of the two
 proofs, which share the start state and meet at the estimator's output
 registers.
+
+Release 1.2 clock rule
+----------------------
+
+Release 1.2 passes each SRAM port clock (``clk0`` for writes, ``clk1`` for
+reads) through a latch clock gate of its own, enabled by the port's chip
+select. The rule is that a macro clock pin pulses only in a ``clk_smp``
+cycle that selects its port (``csb0`` or ``csb1`` low at that rising edge).
+The testbench also requires exactly one pulse in every such cycle, because a
+gate held shut would otherwise show only through wrong words.
+
+The checkers are in ``tests/eco2/macro_clock_rule.sv``. They are bound to the
+SRAM macro's module, so they find the pins of all eight macros in the RTL and
+in a flat netlist alike, and they report to the testbench, which gives the
+verdict. Sign-off's bench must not reach inside the design, so its runs leave
+the checkers out and print that the pins are not watched.
+``make eco2-clock-rule`` runs every run of the release 1.2 bench list with
+the checkers and ``+clock_rule``. A run then fails unless all 16 pins are
+watched, each pin is both selected and idle in some cycles, and every pin
+keeps the rule.
+
+In a zero-delay simulation the gated clock rises in the same time step as
+``clk_smp``, in which the flops that drive the chip selects may already have
+changed them. The checkers therefore judge every edge by the chip select as
+it stood before that time step. A fault is reported once for each pin and
+kind, and a line at the end of the run gives its count:
+
+================================== =============================================
+fault                              message
+================================== =============================================
+pulse in a cycle that does not     ``clock rule: PIN rose in a cycle that does``
+select the port                    ``not select its port``
+no pulse in a selecting cycle      ``clock rule: PIN did not pulse in a cycle``
+                                   ``that selects its port``
+more than one pulse in a cycle     ``clock rule: PIN rose N times in one cycle``
+================================== =============================================
+
+The workload run prints one line for each pin, which
+``make eco2-clock-rule`` keeps in ``build/eco2/checks/clock_rule/pulse_rates.txt``
+for the power plan, for example::
+
+   pulse_rate u_refstore.u_bank0.u_macro/clk1 cycles 31450 selecting 5116 pulses 5116 rate 0.162671
+
+Cycles are counted from the point where the bench's checks start, three
+cycles into the run, and the rate is pulses per ``clk_smp`` cycle.
+
+Two bad cases, each a patch applied after the release 1.2 RTL patch to a
+copy in ``build/eco2/checks/``, show that the rule can fail.
+``make eco2-clock-rule-bad`` runs the workload on both. Each must fail with
+its message, on its pin alone:
+
+================================ =================================== ==========================================
+case                             change                              result
+================================ =================================== ==========================================
+``tests/eco2/gate_held_open``    read gate of REF3 enabled in every  first message at
+                                 cycle                               ``u_refstore.u_bank3.u_macro/clk1``, and
+                                                                     no other error
+``tests/eco2/gate_held_shut``    write gate of REF5 never enabled    second message at
+                                                                     ``u_refstore.u_bank5.u_macro/clk0``
+================================ =================================== ==========================================
+
+A gate held open changes no host word, so only the clock rule finds it.
+Sign-off's mutant check sets such a mutant aside (an SRAM gate's enable stuck
+at 1 changes only the macro's idle pins) rather than counting it as caught.
+
+``make eco2-speckle-seeds`` runs the speckle check for seeds 1 to 20 on the
+release 1.2 sources and fails on a miss. ``make eco2-mutant-proofs`` runs the
+proofs of the six surviving mutants of release 1.1, both bad cases and the
+strain product step again on the release 1.2 copy, because release 1.2 leaves
+the same survivors.

@@ -1,0 +1,426 @@
+Release 1.2: SRAM clock gating
+==============================
+
+Release 1.2 changes how the eight SRAM macros of ``xcor`` are clocked. Each
+macro has two clock pins, ``clk0`` for the write port and ``clk1`` for the
+read port. In releases 1.0 and 1.1 both pins take ``clk_smp`` in every cycle,
+and the kit's SRAM view charges the same energy at every edge of either pin,
+whether or not the port's chip select is low. On the workload the macros
+therefore draw 35.35 mW of internal power, 42% of the Liberty power of the
+whole block (83.49 mW, before sign-off adds 3 mW for each macro). In 1.2 each
+of the 16 pins has a clock gate of its own, which lets ``clk_smp`` through
+only in a cycle that selects the pin's port. The expected power on the
+workload falls from 107.49 mW to about 75.1 mW (see `Expected power`_).
+
+The change is made as an ECO on the routed database of release 1.1. The RTL
+and testbench of 1.0 and the patches of 1.1 stay as they are. The changes of
+1.2 stand as patches in ``eco2/``, which make applies after those of 1.1 to a
+copy of its own. This document adds the subsection *SRAM clock pins* to the
+*Oswestry-XCOR specification* and replaces the offsets of the *Clock tree and
+skew schedule* with those of its section `Clocking`_. Everything else in those
+documents, in the *Oswestry-XCOR interface specification* and in the plan of
+release 1.1 (*Release 1.1: logarithm of the peak search*) holds unchanged.
+
+What the host sees
+------------------
+
+Nothing at the ports changes. Every SRAM read and write takes place in the
+same cycle, at the same address and with the same data as in release 1.1, so
+every word on the host stream is the word that 1.1 sends. The latency from
+``t0`` to the write into the strain FIFO stays exactly 24 edges, and
+throughput stays two samples per cycle. The difference is inside the block: a
+macro clock pin stays low through every cycle that does not select its port,
+where in 1.1 it took an edge that the macro ignored.
+
+Gated pins
+----------
+
+``xcor_sram``, the wrapper of each macro, passes ``clk_smp`` to each clock pin
+through a clock gate of its own, the module ``xcor_sram_clock_gate``
+(instances ``u_clk0_gate`` and ``u_clk1_gate``). The enable of a gate is the
+inverse of its port's chip select (``~csb0`` or ``~csb1``). The gate takes the
+enable at the same rising edge of ``clk_smp`` at which the macro samples the
+chip select, so a pin pulses once in each cycle whose chip select is low at
+the edge that ends it, and in no other cycle.
+
+Every enable is made from ``clk_smp`` registers alone, through logic, with no
+input port, latch or other clock in its cone. It is therefore valid for the
+whole cycle before the edge at which it is sampled, once its path has
+settled. The table gives each enable and the edges at which it is high.
+``t0`` is the capture of gate ``g``'s last pair, and ``E0`` is the first edge
+at which the reset synchronizer samples ``rst_smp_n`` high (see the
+specification's *Pipeline* and *Start-up*).
+
+========= ================== ============================================= ==============================================
+pins      enable             made from                                     high at the edges
+========= ================== ============================================= ==============================================
+REF clk1  ``read_bank[b]``   ``ref_read`` (``pre_valid & pre_in_trace``,   that load pair ``w`` of gate ``g`` into the
+                             or ``prefetch``) and the range test and bank  filter output register, when word ``w`` of
+                             decode of ``ref_word``, which comes from the  gate ``g+1``'s window lies in bank ``b``
+                             offset add of ``state_even`` or               (window read); ``E0+389`` to ``E0+394``,
+                             ``state_odd``, ``read_gate`` and its          REF0 only (start-up prefetch)
+                             neighbours and ``ref_slot``
+REF clk0  ``write_bank[b]``  ``write_active`` and ``write_gate[9:7]``      ``t0+23`` to ``t0+26`` of a refreshed gate
+                                                                           ``g`` with ``g / 128 = b`` (refresh write)
+GS clk0   ``write_even``,    ``sweep`` (``timer < 384``), or ``write``     ``t0+22`` of each gate of the bank's parity
+          ``write_odd``      (``decide_valid``) with the parity of         (write-back); ``E0+3`` to ``E0+386``, both
+                             ``write_gate`` (``decide_gate``)              banks, row ``n`` at ``E0+3+n`` (sweep)
+GS clk1   ``read_even``,     ``prefetch_state`` (``timer = 376``), or      that load pair 0 of gate ``g`` into the
+          ``read_odd``       ``state_fetch`` (``pre_valid &                filter output register, in the bank of gate
+                             pre_in_trace`` at ``pre_index = 0``) with     ``g+2`` (state read); ``E0+379``, both banks,
+                             the parity of ``next_gate``                   row 0 (start-up read)
+========= ================== ============================================= ==============================================
+
+The enables of the reference banks are made in ``xcor_refstore``, those of the
+gate-state banks in ``xcor_gatestate`` from the sweep, write-back and read
+signals of ``xcor_gatectl``.
+
+================ ===== ================= ============================== =======================================
+pin              group enable            cycle                          gate instance
+================ ===== ================= ============================== =======================================
+REF0 ``clk0``    write ``write_bank[0]`` refresh write                  ``u_refstore.u_bank0.u_clk0_gate``
+REF0 ``clk1``    REF   ``read_bank[0]``  window read, start-up prefetch ``u_refstore.u_bank0.u_clk1_gate``
+REF1 ``clk0``    write ``write_bank[1]`` refresh write                  ``u_refstore.u_bank1.u_clk0_gate``
+REF1 ``clk1``    REF   ``read_bank[1]``  window read                    ``u_refstore.u_bank1.u_clk1_gate``
+REF2 ``clk0``    write ``write_bank[2]`` refresh write                  ``u_refstore.u_bank2.u_clk0_gate``
+REF2 ``clk1``    REF   ``read_bank[2]``  window read                    ``u_refstore.u_bank2.u_clk1_gate``
+REF3 ``clk0``    write ``write_bank[3]`` refresh write                  ``u_refstore.u_bank3.u_clk0_gate``
+REF3 ``clk1``    REF   ``read_bank[3]``  window read                    ``u_refstore.u_bank3.u_clk1_gate``
+REF4 ``clk0``    write ``write_bank[4]`` refresh write                  ``u_refstore.u_bank4.u_clk0_gate``
+REF4 ``clk1``    REF   ``read_bank[4]``  window read                    ``u_refstore.u_bank4.u_clk1_gate``
+REF5 ``clk0``    write ``write_bank[5]`` refresh write                  ``u_refstore.u_bank5.u_clk0_gate``
+REF5 ``clk1``    REF   ``read_bank[5]``  window read                    ``u_refstore.u_bank5.u_clk1_gate``
+GS_EVEN ``clk0`` write ``write_even``    write-back, sweep              ``u_gatestate.u_bank_even.u_clk0_gate``
+GS_EVEN ``clk1`` GS    ``read_even``     state read, start-up read      ``u_gatestate.u_bank_even.u_clk1_gate``
+GS_ODD ``clk0``  write ``write_odd``     write-back, sweep              ``u_gatestate.u_bank_odd.u_clk0_gate``
+GS_ODD ``clk1``  GS    ``read_odd``      state read, start-up read      ``u_gatestate.u_bank_odd.u_clk1_gate``
+================ ===== ================= ============================== =======================================
+
+The group is the pin's group in the skew schedule: REF and GS are clocked
+early, and the write clocks are balanced to the mean arrival of the flops.
+Each gate is the cell ``u_cell`` inside its instance.
+
+The specification's table of units gains a row for ``xcor_sram_clock_gate``
+(wrapper of ``sky130_fd_sc_hd__dlclkp_4``, without a test enable), and its row
+for ``xcor_sram`` reads, for 1.2: wrapper of
+``sky130_sram_2kbyte_1rw1r_32x512_8`` with a clock gate on each clock pin.
+
+Gate cell and placement
+-----------------------
+
+The gate is ``sky130_fd_sc_hd__dlclkp_4``, an integrated clock gate without a
+test enable. Its latch is transparent while ``CLK`` is low and closes at the
+rising edge, and ``GCLK`` is ``CLK`` and the latched enable. The enable must
+therefore be settled a setup time before the rising edge at the gate's
+``CLK`` pin (the clock-gating setup check) and be held for a hold time after
+it. A change of the enable while ``CLK`` is high, or a glitch while it is low,
+never reaches ``GCLK``. The high phase of a pulse is that of ``clk_smp``, far
+above the macro's minimum pulse width of 0.978 ns. The core's clock gates
+(``xcor_clock_gate``) keep their scan enable.
+
+In the layout each gate takes the place of the ``clkbuf_8`` that ends the
+pin's branch, 30 um before the pin (see the skew schedule, *SRAM clock
+branches*). That cell is ``clock_<bank>_clk1_1`` on a read branch and
+``clock_<bank>_clk0_2`` on a write branch, whose longer route has a second
+``clkbuf_8`` halfway. ``<bank>`` is the wrapper's path with underscores for
+dots, for example ``u_refstore_u_bank0``. The tap, the ``clkbuf_16`` beside
+it, the delay pads and the long wire stay where they are and toggle in every
+cycle. The gate drives the same short net to the pin (about 10 fF, from its
+switching power in the 1.1 sign-off), and it loads the long wire with 4.9 fF
+against the buffer's 3.9 fF.
+
+The enable is an inverter (``sky130_fd_sc_hd__inv_2``) placed beside the
+gate and fed from the port's ``csb`` net, after the buffer that drives the
+macro's ``csb`` pin, so the gate and the macro see the same value, an inverter
+apart. ``csb0`` sits on the macro's left edge beside ``clk0``. ``csb1`` sits
+on the right edge and ``clk1`` on the read edge, so the ``csb1`` net has to
+reach from the right edge to the inverter of the read clock's gate.
+
+Each enable check is therefore the check of its ``csb`` pin with the inverter
+added, made at the gate's ``CLK``, which the clock reaches before the pin by
+the gate's own delay, and with the gate's setup in place of the SRAM's
+0.103 ns. The REF ``clk1`` enable ends the path from the gate-state register
+through the offset add and the bank decode, which the specification fixes to
+one cycle. Its gate is clocked early with the REF group, so its setup check at
+ss is the one with the least margin. The other enables come from a few
+registers through a compare. `Clocking`_ gives the measured slacks.
+
+Scan shift
+----------
+
+The SRAM clock gates have no test enable, so they keep their rule in scan
+shift. The specification's *Clocks and modes* says that the clock gates are
+open in ``shift``. For 1.2 that holds for the core's gates alone.
+
+The SRAMs are in no chain, and neither are the gates. In shift every register
+behind an enable shifts scan data, so a pin pulses in a shift cycle exactly
+when the shifted state drives its chip select low. The macros take the same
+accesses as in 1.0 and 1.1, where the chip selects already decided which shift
+cycles read and which write (``web0`` is tied low, so every cycle that selects
+port 0 writes). The SRAM contents after scan shift are undefined, as before.
+Capture cycles (``test_mode`` 1, ``scan_en`` 0), which neither mode's
+constraints cover, follow the same rule. The gates take the scan clock through
+``clk_smp`` like every other sink, and the ``shift`` constraints check their
+enables at its period of 40 ns.
+
+Resets
+------
+
+While ``rst_smp_n`` holds the core in reset, every enable is low and no pin
+pulses. Each enable is cleared by a register that the core's reset clears
+asynchronously, and the registers without a reset in its cone are masked by
+those:
+
+========= ============================================= ================================================
+pins      reset registers (value in reset)              registers without reset, masked by them
+========= ============================================= ================================================
+REF clk1  ``pre_valid``, ``pre_in_trace`` (0),          ``state_even``, ``state_odd``, ``pre_index``
+          ``prefetch`` (0), ``read_gate`` and its       (``ref_word``), masked by ``ref_read = 0``
+          neighbours (0, 1023, 1)
+REF clk0  ``write_active`` (0)                          ``write_gate``
+GS clk0   ``timer`` (511, so ``sweep`` is 0),           ``decide_gate`` (``write_gate``)
+          ``decide_valid`` (0)
+GS clk1   ``timer`` (511, so ``prefetch_state`` is 0),  ``pre_index``
+          ``pre_valid``, ``pre_in_trace`` (0),
+          ``read_gate`` (0)
+========= ============================================= ================================================
+
+The reset is asserted asynchronously. A pulse under way when ``rst_smp_n``
+falls (gate latch closed, ``clk_smp`` high) ends with the ``clk_smp`` fall,
+and its rising edge had started an access that the macro had already sampled,
+as in 1.1. From the next low phase of ``clk_smp`` every gate holds a low
+enable. The gates need no reset of their own. A latch takes its enable in the
+first low phase of ``clk_smp``, so the minimum reset length of the interface
+specification (100 ns with ``clk_smp`` running) leaves every gate closed
+before the reset ends.
+
+After the release, the core's registers first change at edge ``E0+2``, where
+the start-up timer wraps from 511 to 0. The pins pulse as follows until the
+block is ready:
+
+==================== ===================================== =========================================
+edges                pins that pulse                       access
+==================== ===================================== =========================================
+up to ``E0+2``       none
+``E0+3`` to          GS_EVEN ``clk0``, GS_ODD ``clk0``     sweep, no-reference word to row ``n`` at
+``E0+386``                                                 ``E0+3+n``, both banks
+``E0+379``           GS_EVEN ``clk1``, GS_ODD ``clk1``     state of gates 0 and 1 (row 0)
+``E0+389`` to        REF0 ``clk1``                         window of gate 0, words 0 to 5 (words -2
+``E0+394``                                                 and -1 lie outside the reference and are
+                                                           not read)
+from ``E0+400``      as in a trace                         a trigger pair can be accepted
+==================== ===================================== =========================================
+
+No other pin pulses until the first trace. Every gate of the first trace
+after a reset has no reference and is refreshed, so each REF ``clk0`` then
+pulses four times for each of its 128 gates.
+
+``rst_host_n`` reaches no register behind an enable, so a host reset alone
+changes no pulse. It can only lose configuration words that have not yet been
+applied, which changes the refreshes of a later trace as it does in 1.1. In
+``shift`` the reset synchronizers pass the reset pins, and the same table of
+registers applies.
+
+Clocking
+--------
+
+A gate is slower than the ``clkbuf_8`` that it replaces, by about 0.11 ns at
+ss, so every SRAM pin arrives later than in 1.1 once the gate is in. The
+ECO stage rebalances these 16 branches and no other. It keeps the written
+skew schedule of 1.0 and 1.1 (REF 0.55 ns early, GS 0.45 ns early, write
+clocks at the mean flop arrival), and trims each gated branch toward its
+target on arrivals that the open extractor and timer measure:
+
+- Every delay pad of the branch and its ``clkbuf_8`` halfway down a write
+  branch may take another clock buffer or delay size, and the branch's
+  ``clkbuf_16`` may drop to ``clkbuf_8``. Each round keeps the one change
+  with the smallest miss at ss and ff together.
+- A branch that is still late loses a pad, which stays out only where the
+  miss falls.
+
+The schedule is kept because the gated branches meet it. In the routed 1.1
+layout the REF read clocks arrived 0.04 to 0.11 ns earlier than their offset
+(0.59 to 0.66 ns before the mean flop arrival), because the skew schedule's
+limit on REF, the earliness that its slowest branch reaches without delay
+(0.575 ns), was set on placed-layout estimates. With the gate in, REF0 and
+REF3, which have no pad, reach 0.54 ns, and the other REF branches are
+trimmed to the same place. The GS branches keep four pads each and are
+trimmed toward 0.45 ns.
+
+The gate moves the paying path of REF. The enable of a REF read gate is
+checked at the gate's ``CLK``, a gate delay before the pin, with the gate's
+own setup, so it has less time than the address of the same read. At the kept
+offset its worst setup slack is 1.37 ns, against 1.99 ns for the address in
+the skew schedule, and the even split of the read slack (1.24 ns at zero
+offset) and this enable slack would put REF near 0.30 ns early. The offset
+is not moved there: both slacks keep more than 1.3 ns, the read clock of REF0
+and REF3 cannot reach a later target without new pads, and each pad moved is
+a change to the released clock tree. GS and the write clocks keep their
+paying paths, since their enables have more than 5 ns.
+
+======== ================================ ======== ============================================
+group    sinks                            offset   reason
+======== ================================ ======== ============================================
+REF      ``clk1`` of REF0 to REF5         0.55 ns  kept, met within 0.05 ns at ss; the enable
+                                          early    path keeps 1.37 ns of setup slack
+GS       ``clk1`` of GS_EVEN and GS_ODD   0.45 ns  kept, met within 0.10 ns at ss and ff
+                                          early
+write    ``clk0`` of all eight banks      none     balanced to the mean flop arrival, as in 1.1
+WIN      next-window registers            none     the reference read keeps 1.8 ns of setup slack
+======== ================================ ======== ============================================
+
+The enable paths end at the gates' ``GATE`` pins. Setup is timed at ss and
+hold at ff, in both modes, on wires that the open extractor gives for each
+corner (``make eco2-enable-paths``, on the layout of the run named in the
+record). The worst of each row is in mode ``func``:
+
+================= ================================ ====================== ====================== ==================================
+pins              enable                           setup slack at ss, ns  hold slack at ff, ns   worst setup path starts at
+================= ================================ ====================== ====================== ==================================
+REF ``clk1``      ``read_bank[b]``                 1.369                  1.151                  ``u_gatectl.prefetch``
+REF ``clk0``      ``write_bank[b]``                6.394                  0.907                  ``u_refstore.write_gate[9]``
+GS ``clk0``       ``write_even``, ``write_odd``    7.660                  0.684                  ``u_gatectl.decide_valid``
+GS ``clk1``       ``read_even``, ``read_odd``      5.277                  0.963                  ``u_fir.pre_valid``
+================= ================================ ====================== ====================== ==================================
+
+The clock check holds every SRAM pin to the insertion limit of 4.0 ns, and
+each scheduled pin within 0.15 ns of its offset at ss and ff. Each pin now
+sees a transition of 0.13 to 0.16 ns at ss from its gate, where the
+``clkbuf_8`` gave below 0.1 ns.
+
+The delay pads of each SRAM branch in the routed layout of 1.1, between its
+tap and its ``clkbuf_16``:
+
+===================== ======================================== =====================================================
+bank                  ``clk0``                                 ``clk1``
+===================== ======================================== =====================================================
+REF0                  ``clkbuf_8``                             none
+REF1                  ``clkbuf_8``                             ``clkbuf_1``
+REF2                  ``clkdlybuf4s15_2``, ``clkbuf_2``        ``clkdlybuf4s15_2``, ``clkbuf_16``, 2 x ``clkbuf_1``
+REF3                  ``clkbuf_8``                             none
+REF4                  ``clkbuf_8``                             ``clkdlybuf4s15_2``
+REF5                  ``clkdlybuf4s15_2``, ``clkbuf_2``        3 x ``clkdlybuf4s15_2``
+GS_EVEN               3 x ``clkdlybuf4s15_2``                  4 x ``clkdlybuf4s15_2``, ``clkbuf_1``
+GS_ODD                3 x ``clkdlybuf4s15_2``                  4 x ``clkdlybuf4s15_2``, ``clkbuf_8``
+===================== ======================================== =====================================================
+
+Expected power
+--------------
+
+These figures are an estimate, made before the ECO ran. They take the
+activity of the 1.1 sign-off's workload (run r12B) and the power that
+sign-off computed from it at tt, and they rest on the SRAM's typical-only
+view.
+
+That view gives each clock pin the same internal energy, 13.81 pJ at each
+rising and at each falling edge, whatever the values of ``csb0``, ``web0`` and
+``csb1``. A pin that takes every cycle of ``clk_smp`` therefore draws
+2 x 13.81 pJ x 80 MHz = 2.209 mW, and a macro 4.419 mW, which is the internal
+power that sign-off reports for each of the eight macros. A gated pin draws
+that figure times the share of cycles that select its port.
+
+The share is estimated from the static probability of the chip select in the
+workload, as one minus the probability that ``csb`` is high (``csb`` high in
+the table), and the number of selecting cycles is that share of the run. The
+simulation has no delays, so a chip select changes only at clock edges, and
+its share of time is its share of edges. On the run's 31,452 ``clk_smp``
+cycles (393 us: the start-up and five traces at full rate, with 1,039
+refreshes) the shares come to whole cycles that match the schedule. Each gate-state bank takes
+2,304 writes (384 sweep rows and 5 x 384 write-backs) and 1,921 reads (the
+start-up read and 5 x 384), and the reference banks take 4,156 writes (4 words
+for each of the 1,039 refreshes) and about 1,024 reads each per trace.
+
+======= ======== ============ ========= ========= ============ ===========
+bank    pin      ``csb`` high share     cycles    before, mW   after, mW
+======= ======== ============ ========= ========= ============ ===========
+REF0    ``clk0`` 0.976727     2.33%     732       2.209        0.051
+REF0    ``clk1`` 0.837345     16.27%    5,116     2.209        0.359
+REF1    ``clk0`` 0.978762     2.12%     668       2.209        0.047
+REF1    ``clk1`` 0.837090     16.29%    5,124     2.209        0.360
+REF2    ``clk0`` 0.979525     2.05%     644       2.209        0.045
+REF2    ``clk1`` 0.837408     16.26%    5,114     2.209        0.359
+REF3    ``clk0`` 0.977617     2.24%     704       2.209        0.049
+REF3    ``clk1`` 0.837058     16.29%    5,125     2.209        0.360
+REF4    ``clk0`` 0.978126     2.19%     688       2.209        0.048
+REF4    ``clk1`` 0.837313     16.27%    5,117     2.209        0.359
+REF5    ``clk0`` 0.977109     2.29%     720       2.209        0.051
+REF5    ``clk1`` 0.837535     16.25%    5,110     2.209        0.359
+GS_EVEN ``clk0`` 0.926748     7.33%     2,304     2.209        0.162
+GS_EVEN ``clk1`` 0.938925     6.11%     1,921     2.209        0.135
+GS_ODD  ``clk0`` 0.926748     7.33%     2,304     2.209        0.162
+GS_ODD  ``clk1`` 0.938925     6.11%     1,921     2.209        0.135
+total                                             35.350       3.042
+======= ======== ============ ========= ========= ============ ===========
+
+The clock tree changes only at the ends of the SRAM branches. In 1.1 the 16
+``clkbuf_8`` that the gates replace draw 0.109 mW of internal power and their
+pin nets 0.047 mW of switching power. A gate's clock input draws 0.026 pJ in
+every cycle (2.1 uW a gate at 80 MHz), and its output and pin net switch only
+in selecting cycles, so the 16 gates and their nets come to about 0.044 mW.
+Their larger input adds about 0.004 mW on the long wires, and the enable
+inverters, which switch only with the chip selects, add less than 0.001 mW.
+The cells upstream of the gates still toggle in every cycle.
+
+=================================================== ============ ============
+item                                                1.1, mW      1.2, mW
+=================================================== ============ ============
+macro internal power                                35.35        3.04
+macro switching and leakage power                   0.19         0.19
+3 mW per macro, added by the locked limits          24.00        24.00
+macros, as sign-off counts them                     59.54        27.23
+SRAM branch ends (16 cells and their pin nets)      0.16         0.05
+rest of the block                                   47.79        47.79
+``power_mw``                                        107.49       75.07
+=================================================== ============ ============
+
+The expected saving is 32.4 mW, 30% of the block's power on the workload.
+It is what the typical-only view predicts. That view does not tell a cycle
+without an access from one with an access, so the macros' real saving can be
+smaller. The static IR check counts each macro at its Liberty power and
+3 mW, so the power that it counts for each macro falls by about 4 mW, and the
+ECO's sign-off measures the drop. The workload run of the testbench prints the
+pulses of each pin, which must match the selecting cycles above, because the
+accesses are those of 1.1.
+
+Verification
+------------
+
+The checker of the clock rule (``tests/eco2/macro_clock_rule.sv``) is bound
+to the macro's module, so it finds the pins of all eight macros in the RTL
+and in a flat netlist alike. At each rise of a clock pin it takes the port's
+chip select as it stood before that time step. A run fails when a pin rises
+in a cycle that does not select its port, when a selecting cycle has no rise,
+or when a pin rises more than once in a cycle. Sign-off's bench must not
+reach inside the design, so its runs leave the checker out.
+``make eco2-clock-rule`` runs every run of the bench list with the checker,
+and ``make eco2-clock-rule-bad`` shows that it fails a gate held open and a
+gate held shut (*Oswestry-XCOR verification*, section *Release 1.2 clock
+rule*). The workload run prints each pin's selecting cycles, pulses and pulse
+rate, which the record compares with the table in `Expected power`_.
+
+The ECO
+-------
+
+``make eco2-layout`` builds the layout of 1.2, in ``build/eco2/final/``, from
+the routed database of 1.1 (``build/eco1/final/``):
+
+#. ``make eco2-sources`` applies the patches of 1.1 and then
+   ``eco2/rtl.patch`` and ``eco2/tb.patch`` to copies of ``rtl/`` and ``tb/``
+   in ``build/eco2/``, which ``eco2/design.json`` names. ``make eco2-synth``
+   synthesizes the patched RTL with the settings of 1.1, its late derate of
+   20% included.
+#. ``flow/clock_gate_insert.tcl`` puts each of the 16 gates in the place of
+   its branch's last ``clkbuf_8``, with its enable inverter
+   (``sky130_fd_sc_hd__inv_2``) beside it on the port's ``csb`` net,
+   legalizes the new cells with every other cell locked, and routes the
+   changed nets again.
+#. The open extractor and timer measure the arrivals at the gated pins, as
+   the clock check and sign-off do.
+#. ``flow/clock_gate_eco.tcl`` reports the enable paths, trims the 16 SRAM
+   branches as in `Clocking`_, repairs the new logic where it fails with
+   every released cell held, routes the changed nets again, repairs antennas
+   and fills the rows.
+
+``signoff/xcor_eco2.toml`` signs off the ECO layout with the locked limits of
+1.0, and its frozen table holds the released cells of 1.1 outside the SRAM
+clock branches as they were.
