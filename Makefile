@@ -36,6 +36,8 @@ include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco2/eco2.mk
+include eco2/checks.mk
 
 # Sign-off runs
 SIGNOFF := signoff
@@ -56,6 +58,8 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 # Groups
 .PHONY: ci signoff
 ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs \
-  eco-logarithm-check eco-logarithm-check-bad eco-signoff-function eco-mutant-proofs
+  eco-logarithm-check eco-logarithm-check-bad eco-signoff-function eco-mutant-proofs \
+  eco2-signoff-function eco2-clock-rule eco2-clock-rule-bad eco2-mutant-proofs
 signoff: synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad handoff-sdc-bad signoff-full \
-  eco-mutant-proofs eco1-layout eco-checks eco-handoff eco-signoff-full
+  eco-mutant-proofs eco1-layout eco-checks eco-handoff eco-signoff-full \
+  eco2-mutant-proofs eco2-clock-rule eco2-clock-rule-bad eco2-layout eco2-checks eco2-handoff eco2-signoff-full

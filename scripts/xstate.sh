@@ -13,9 +13,11 @@ fail() {
 }
 
 # Read the RTL files
-# The list comes from design.json, and each file is taken below the source root.
-files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-    fail "cannot read design.json"
+# The list comes from design.json, or the design file in DESIGN_FILE, and each file is taken below
+# the source root.
+design=${DESIGN_FILE:-design.json}
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+    fail "cannot read $design"
 sources=()
 for file in $files; do
     [ -f "$source_root/$file" ] || fail "missing $source_root/$file"
