@@ -102,3 +102,109 @@ E7   The smallest fall was quoted as 0.2, which   minor    The exact smallest fa
 E8   ``thr`` of 1 to 3 passed gates in 1.0 by     minor    None: the margin cannot exceed 0 by          the plan's *What the host sees*; run
      rounding, and passes none in 1.1.                     Cauchy-Schwarz; the plan says so.            ``config`` of the 1.1 bench
 ==== ============================================ ======== ============================================ ==========================================
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (*Release 1.2: SRAM clock gating*) was reviewed in
+the same way by a reviewer who had no part in it and got the requirements,
+the specifications, the skew schedule and the plan, with the patched RTL and
+the records of the ECO run. The review found G1 to G11. A row of severity
+none records a case that was worked through and found to be handled.
+
+==== ============================================ ======== ============================================ ==========================================
+id   failing case                                 severity fix, or the reason for none                  covered by
+==== ============================================ ======== ============================================ ==========================================
+G1   A gated pin stays low after an access, and   serious  Fixed: each port's gate also opens in the    the closing-pulse check of ``make
+     the macro's control logic keeps that port's           cycle after every access. The enable is      eco2-clock-rule`` and its bad case
+     row open until its next pulse (in the kit's           ``~csb | select_q``, with ``select_q`` a     ``no_closing_pulse`` in ``make
+     netlist ``wl_en`` is the clock's low phase            flop in ``xcor_sram`` on the port's gated    eco2-clock-rule-bad``. The open row itself
+     and the chip select registered at the pin's           clock (``select0_q``, ``select1_q``). That   is argued from the kit's SRAM netlist,
+     last rise). In the workload run 1,952 writes          closing pulse, with the chip select high,    since neither the SRAM's model nor its
+     (960 write-backs in each gate-state bank,             registers the deselect and closes the row,   typical-only view shows it
+     and 32 refresh writes of the last gates of            as every idle edge did in 1.1. The rule, its
+     the reference banks, 127 to 767) go into the          checker, the skew schedule (select registers
+     row that the read port still holds open               of the read clocks in REF and GS) and the
+     without precharge. In 1.1 no write met an             power (0.62 mW more on the workload) change
+     open read row.                                        with it.
+G2   First cycles after ``rst_smp_n``: does a pin none     None: every chip select is held high through run ``resets`` under ``make
+     pulse in reset, and is the first access               registers that the core reset clears         eco2-clock-rule`` (clock rule in every
+     (sweep row 0 at E0+3, state read at E0+379,           (``timer`` 511, ``prefetch``, ``pre_valid``, cycle, in and after each reset, sample
+     REF0 reads at E0+389 to E0+394) served?               ``write_active``, ``decide_valid``). A port  resets swept across the cycle, host resets
+     ``rst_host_n`` alone.                                 selected in the cycle before the reset takes alone, first trace over old contents)
+                                                           its closing pulse at the first edge in reset
+                                                           and then stays low. The RTL gives the plan's
+                                                           start-up edges. A host reset only loses
+                                                           configuration words.
+G3   Back-to-back reads of one bank, and a window none     None: the latch stays open while the enable  run ``workload`` under ``make
+     that crosses a bank boundary (gate 128's              stays high, and at a boundary each bank's    eco2-clock-rule`` (every boundary of five
+     window reads words 510 and 511 of REF0, then          gate takes its own enable in the same cycle. traces, 5,110 to 5,125 reads a REF bank,
+     REF1).                                                The mux uses ``read_select``, the registered pulses equal to selecting cycles and
+                                                           ``read_bank``.                               closing pulses); runs ``lanes``,
+                                                                                                        ``drift``, ``gaps``
+G4   A refresh write and a read of one bank in    none     None for the cycle itself: the two pins have runs of ``make eco2-clock-rule``; RTL
+     the same cycle.                                       gates of their own and both pulse; the RTL   assertion in ``xcor_refstore``
+                                                           assertion keeps the addresses apart. The row
+                                                           held open after the read was G1 and is
+                                                           closed by its fix.
+G5   A macro whose pin does not pulse keeps       minor    No held word is used: a slot is written only argued from the RTL; the word checks of
+     ``dout1``, where 1.1's model gave X after             on ``window_write``, the mux masks every     every run see a held word only where it
+     every rise. Is a held word used at the                bank but the one read the cycle before, and  differs from the right one
+     next-window or the gate-state register?               ``state_even`` and ``state_odd`` load only
+                                                           on ``read_even_q`` and ``read_odd_q``. The
+                                                           plan now says so. A load without that
+                                                           condition no longer shows X in simulation
+                                                           (the G1 fix restores it).
+G6   Scan shift with random chip selects, and the minor    None for the design: a pin pulses where its  ``eco2-enable-paths`` in ``shift``; the
+     first functional cycle after it.                      chip select is low and in the cycle after,   rule in shift is argued only (the scan
+                                                           in every mode, and the enables meet 40 ns    shift simulation does not bind the
+                                                           with 28.6 ns to spare. The specification's   checker, and no bench run shifts)
+                                                           *Clocks and modes* still said the clock
+                                                           gates are open in ``shift``; it now names
+                                                           the core's gates.
+G7   Setup of a REF read gate's enable at ss,     minor    None: 1.369 ns at REF2, against 1.912 ns for ``make eco2-enable-paths``; sign-off setup
+     checked at the gate's ``CLK``, a gate delay           the address and 1.822 ns for the read in the of the 1.2 layout (worst 0.472 ns,
+     before the macro pin and 0.55 ns early.               1.2 clock check. The plan quoted 1.99 ns     elsewhere)
+                                                           from the 1.0 layout and now quotes the 1.2
+                                                           figures.
+G8   Hold at ff on the enables and on the macro   none     None: enables keep at least 0.684 ns         ``make eco2-enable-paths``; sign-off hold
+     pins whose branches were trimmed (REF0                (GS_EVEN ``clk0``), and an earlier write     at ff (worst 0.051 ns, not at a macro)
+     ``clk0`` lost a pad and arrives 0.29 ns               clock only eases hold at its pins.
+     earlier at ss).
+G9   Gated branches against the 0.15 ns           none     None: REF within 0.046 ns at ss and 0.059 ns ``make eco2-clock-check``; write clocks by
+     tolerance; write clocks against the flops             at ff, GS within 0.092 and 0.085 ns. Write   ``make eco2-arrivals`` and sign-off setup
+     and the 4.0 ns insertion limit.                       clocks arrive at 3.695 to 3.817 ns at ss     and hold only
+                                                           (flop mean 3.745 ns). They have no tolerance
+                                                           of their own. The plan now says that they
+                                                           are held only by the insertion limit and
+                                                           sign-off's setup and hold. The select
+                                                           registers of the read clocks are held to
+                                                           their group's offset.
+G10  Enable glitches, the latch before the first  none     None: a glitch while ``CLK`` is low stays in sign-off pulse width and electrical
+     reset, X in simulation, minimum pulse width           the latch. Before the first reset accesses   checks; gate-level runs from random and
+     and clock slew at the pins.                           are random and contents are undefined, as in all-ones starts; ``make eco2-xstate``
+                                                           1.1. A select register is unknown until the
+                                                           first edge, so a pin can pulse once there
+                                                           with its chip select high, which the
+                                                           specification states as the rule's one
+                                                           exception. Pulse width keeps 5.09 ns, and
+                                                           pin slew is 0.134 to 0.155 ns against 0.5
+                                                           ns.
+G11  Sign-off's own bench leaves the checker out, minor    None for the bench, which must not reach     ``make eco2-clock-rule``, ``make
+     so a gate held open passes sign-off. The 1.2          inside the design: ``make signoff`` runs the eco2-clock-rule-bad``; RTL only, never on
+     sign-off on disk ran before the frozen table          rule on RTL and its bad cases. A new         the netlist
+     was written and fails it.                             sign-off run of the 1.2 layout is needed for
+                                                           the record. The plan states that the rule is
+                                                           checked on RTL only.
+==== ============================================ ======== ============================================ ==========================================
+
+G1 rests on the kit's transistor netlist of the macro, which no simulation of
+the project covers. Each port registers its chip select at the rise of its own
+clock pin and enables its word line for the whole low phase that follows, so a
+port that sees no rise after an access keeps the last row open. The write-back
+of gate ``g`` then lands in the row of the gate-state read of gate ``g+4``
+whenever ``g mod 8`` is below 4, and the refresh of the last gate of a
+reference bank lands in the row of that bank's last window read. The closing
+pulse registers the deselect in the cycle after every access, so no port
+stops with a row open. The testbench checks the closing pulse, and the open
+row itself stays argued from the netlist.

@@ -298,32 +298,36 @@ Implementation
 Units
 ~~~~~
 
-=================== ========================================================
-module              content
-=================== ========================================================
-xcor                top: units, scan ports (``scan_out`` tied low before
-                    stitching)
-xcor_input          port registers, trigger acceptance, trace and gate counters
-xcor_fir            two-output direct-form filter, 4-stage pipeline
-xcor_correlator     next and current window registers, reference squares,
-                    ``LANES`` lanes, signal energy
-xcor_lane           two 8x8 multiply-accumulates and two squares a cycle
-xcor_estimator      logarithms, peak search, interpolation terms, divider
-xcor_divider        restoring divider, one quotient bit a cycle
-xcor_refstore       six reference banks, bank decode, six-way read mux,
-                    refresh buffer and writes
-xcor_gatestate      two state banks, initialization sweep, reads and write-back
-xcor_gatectl        start-up timer, read schedule and offset add, update and
-                    refresh decision, strain scaling, gate words
-xcor_host           strain FIFO write side, header register, drop and ignore
-                    counters, host-side reset handling
-xcor_async_fifo     Gray-pointer FIFO with flop storage
-xcor_config         configuration decode, pending and per-trace registers
-xcor_sram           wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
-xcor_clock_gate     wrapper of sky130_fd_sc_hd__sdlclkp
-xcor_sync           multi-flop synchronizer
-xcor_reset_sync     reset synchronizer with test bypass
-=================== ========================================================
+==================== ========================================================
+module               content
+==================== ========================================================
+xcor                 top: units, scan ports (``scan_out`` tied low before
+                     stitching)
+xcor_input           port registers, trigger acceptance, trace and gate counters
+xcor_fir             two-output direct-form filter, 4-stage pipeline
+xcor_correlator      next and current window registers, reference squares,
+                     ``LANES`` lanes, signal energy
+xcor_lane            two 8x8 multiply-accumulates and two squares a cycle
+xcor_estimator       logarithms, peak search, interpolation terms, divider
+xcor_divider         restoring divider, one quotient bit a cycle
+xcor_refstore        six reference banks, bank decode, six-way read mux,
+                     refresh buffer and writes
+xcor_gatestate       two state banks, initialization sweep, reads and write-back
+xcor_gatectl         start-up timer, read schedule and offset add, update and
+                     refresh decision, strain scaling, gate words
+xcor_host            strain FIFO write side, header register, drop and ignore
+                     counters, host-side reset handling
+xcor_async_fifo      Gray-pointer FIFO with flop storage
+xcor_config          configuration decode, pending and per-trace registers
+xcor_sram            wrapper of sky130_sram_2kbyte_1rw1r_32x512_8; from
+                     release 1.2 also a clock gate and a select register on
+                     each clock pin
+xcor_sram_clock_gate wrapper of sky130_fd_sc_hd__dlclkp_4, without a test
+                     enable (from release 1.2)
+xcor_clock_gate      wrapper of sky130_fd_sc_hd__sdlclkp
+xcor_sync            multi-flop synchronizer
+xcor_reset_sync      reset synchronizer with test bypass
+==================== ========================================================
 
 Pipeline
 ~~~~~~~~
@@ -386,20 +390,33 @@ SRAM clock pins
 ~~~~~~~~~~~~~~~
 
 From release 1.2, a clock pin of an SRAM (``clk0`` of the write port,
-``clk1`` of the read port) pulses only in a cycle that selects its port, and
-exactly once in each such cycle. A cycle selects a port when the port's chip
-select (``csb0`` or ``csb1``) is low at the ``clk_smp`` rising edge that ends
-the cycle. Each pin has a latch-based clock gate of its own in ``xcor_sram``
-(``xcor_sram_clock_gate``, a ``sky130_fd_sc_hd__dlclkp_4``), whose enable is
-the inverse of the port's chip select.
+``clk1`` of the read port) pulses exactly once in each cycle that selects its
+port and in each cycle right after one, and in no other cycle. A cycle selects
+a port when the port's chip select (``csb0`` or ``csb1``) is low at the
+``clk_smp`` rising edge that ends the cycle. The pulse in the cycle after a
+selecting cycle is the closing pulse. It meets the chip select high, so the
+macro registers the deselect and closes the row of the access, as every idle
+edge did in releases 1.0 and 1.1. The macro keeps the word line of an access
+open while its clock pin stays low, so a pin must never stop right after an
+access.
 
-The rule has no exception. It holds in ``func`` and in ``shift``, in capture
-cycles and in reset. Unlike the core's clock gates, the SRAM clock gates have
-no test enable and are not opened in ``shift``, so in scan shift a pin pulses
-only where the shifted state drives its chip select low, and the macros take
-the same accesses as in releases 1.0 and 1.1. While the core is in reset no
-chip select is low, so no pin pulses. In releases 1.0 and 1.1 both pins take
-every ``clk_smp`` edge.
+Each pin has a latch-based clock gate of its own in ``xcor_sram``
+(``xcor_sram_clock_gate``, a ``sky130_fd_sc_hd__dlclkp_4``) and a select
+register beside it (``select0_q`` or ``select1_q``). The register is clocked
+by the gate's output and loads the inverse of the chip select at each pulse.
+The gate's enable is ``~csb0 | select0_q`` for ``clk0`` and
+``~csb1 | select1_q`` for ``clk1``.
+
+The rule holds in ``func`` and in ``shift``, in capture cycles and in reset,
+from the first ``clk_smp`` edge after power-up on. The one exception is that
+edge itself. A select register is unknown until then, so at the first edge a
+pin can pulse once with its chip select high. While the core is in reset every
+chip select is high, so a pin pulses only to close an access of the cycle
+before the reset, and then stays low. Unlike the core's clock gates, the SRAM
+clock gates have no test enable and are not opened in ``shift``. In scan
+shift a pin pulses where the shifted state drives its chip select low and in
+the cycle after, and the macros take the same accesses as in releases 1.0 and
+1.1. In releases 1.0 and 1.1 both pins take every ``clk_smp`` edge.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -407,8 +424,10 @@ Clocks and modes
 ``clk_smp`` (12.5 ns) runs the core, the eight SRAMs and the write side of
 the strain FIFO. ``clk_host`` (20 ns) runs the host side of both FIFOs. The
 clocks are asynchronous and every crossing goes through ``xcor_sync``. In mode
-``shift``, ``scan_en`` and ``test_mode`` are 1, the clock gates are open and
-the reset synchronizers pass the reset pins. There are 8 scan chains, 7 on
+``shift``, ``scan_en`` and ``test_mode`` are 1, the core's clock gates
+(``xcor_clock_gate``) are open, and the reset synchronizers pass the reset
+pins. The SRAM clock gates of release 1.2 are not opened in ``shift`` and
+keep the rule of `SRAM clock pins`_. There are 8 scan chains, 7 on
 ``clk_smp`` and 1 on ``clk_host``, inserted after the floorplan and stitched
 by location after global placement.
 

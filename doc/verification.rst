@@ -350,11 +350,30 @@ Release 1.2 clock rule
 ----------------------
 
 Release 1.2 passes each SRAM port clock (``clk0`` for writes, ``clk1`` for
-reads) through a latch clock gate of its own, enabled by the port's chip
-select. The rule is that a macro clock pin pulses only in a ``clk_smp``
-cycle that selects its port (``csb0`` or ``csb1`` low at that rising edge).
-The testbench also requires exactly one pulse in every such cycle, because a
-gate held shut would otherwise show only through wrong words.
+reads) through a latch clock gate of its own. The SRAM macro keeps the word
+line of an access open while its clock pin stays low, so a gate that stopped
+right after an access would leave that row open. Each gate is therefore
+enabled by the port's chip select or by a select register, which the gated
+clock loads with the inverted chip select (``select0_q`` and ``select1_q`` in
+``xcor_sram``). The gate opens in every cycle that selects the port and in
+the cycle after it, whose edge registers the chip select high and closes the
+row. The rule counts ``clk_smp`` cycles at every macro clock pin:
+
+=========== ================================================ ===============
+cycle       definition                                       pulses
+=========== ================================================ ===============
+selecting   ``csb0`` or ``csb1`` low at the rising edge      exactly one
+closing     follows a selecting cycle and does not select    exactly one
+idle        every other cycle                                none
+=========== ================================================ ===============
+
+The select registers have no reset. Before the first clock edge after
+power-up their value is unknown, so a pin may pulse once in an idle cycle
+before the testbench's checks start, three cycles into the run. In a
+four-state run every pin shows this pulse as a rise from 0 to X, and from a
+random start about half of the pins show a real one. A second idle pulse
+before the checks start is a fault, and after that point the exception no
+longer applies.
 
 The checkers are in ``tests/eco2/macro_clock_rule.sv``. They are bound to the
 SRAM macro's module, so they find the pins of all eight macros in the RTL and
@@ -363,52 +382,90 @@ verdict. Sign-off's bench must not reach inside the design, so its runs leave
 the checkers out and print that the pins are not watched.
 ``make eco2-clock-rule`` runs every run of the release 1.2 bench list with
 the checkers and ``+clock_rule``. A run then fails unless all 16 pins are
-watched, each pin is both selected and idle in some cycles, and every pin
-keeps the rule.
+watched, each pin is selected in some cycles but not in all and has closing
+cycles, and every pin keeps the rule.
 
 In a zero-delay simulation the gated clock rises in the same time step as
 ``clk_smp``, in which the flops that drive the chip selects may already have
-changed them. The checkers therefore judge every edge by the chip select as
-it stood before that time step. A fault is reported once for each pin and
-kind, and a line at the end of the run gives its count:
+changed them. The checkers therefore take the chip select as it stood before
+that time step, and judge each cycle at the falling edge of ``clk_smp``. A
+fault is reported once for each pin and kind, and a line at the end of the
+run gives its count:
 
-================================== =============================================
+================================== ===================================================
 fault                              message
-================================== =============================================
-pulse in a cycle that does not     ``clock rule: PIN rose in a cycle that does``
-select the port                    ``not select its port``
-no pulse in a selecting cycle      ``clock rule: PIN did not pulse in a cycle``
-                                   ``that selects its port``
+================================== ===================================================
+pulse in an idle cycle             ``clock rule: PIN rose in a cycle that neither``
+                                   ``selects its port nor follows one that does``
+no pulse in a selecting cycle      ``clock rule: PIN did not pulse in a cycle that``
+                                   ``selects its port``
+no pulse in a closing cycle        ``clock rule: PIN did not pulse in the cycle after``
+                                   ``one that selects its port``
 more than one pulse in a cycle     ``clock rule: PIN rose N times in one cycle``
-================================== =============================================
+second idle pulse before the       ``clock rule: PIN rose N times before the checks``
+checks start                       ``start in cycles that neither select its port nor``
+                                   ``follow one that does``
+================================== ===================================================
 
 The workload run prints one line for each pin, which
 ``make eco2-clock-rule`` keeps in ``build/eco2/checks/clock_rule/pulse_rates.txt``
 for the power plan, for example::
 
-   pulse_rate u_refstore.u_bank0.u_macro/clk1 cycles 31450 selecting 5116 pulses 5116 rate 0.162671
+   pulse_rate u_refstore.u_bank0.u_macro/clk1 cycles 31450 selecting 5116 closing 12 pulses 5128 rate 0.163052
 
-Cycles are counted from the point where the bench's checks start, three
-cycles into the run, and the rate is pulses per ``clk_smp`` cycle.
+Cycles are counted from the point where the bench's checks start, and the
+rate is pulses per ``clk_smp`` cycle. The closing pulses cost little where a
+port's accesses come in bursts, as on the read ports of the reference store
+(10 to 15 closing cycles against about 5,100 selecting ones), and most on
+the gate state banks, whose single-cycle accesses double the read pulses
+(rate 0.061 to 0.122) and raise the write pulses from 0.073 to 0.134.
 
-Two bad cases, each a patch applied after the release 1.2 RTL patch to a
+Three bad cases, each a patch applied after the release 1.2 RTL patch to a
 copy in ``build/eco2/checks/``, show that the rule can fail.
-``make eco2-clock-rule-bad`` runs the workload on both. Each must fail with
+``make eco2-clock-rule-bad`` runs the workload on each. Each must fail with
 its message, on its pin alone:
 
-================================ =================================== ==========================================
-case                             change                              result
-================================ =================================== ==========================================
-``tests/eco2/gate_held_open``    read gate of REF3 enabled in every  first message at
-                                 cycle                               ``u_refstore.u_bank3.u_macro/clk1``, and
-                                                                     no other error
-``tests/eco2/gate_held_shut``    write gate of REF5 never enabled    second message at
-                                                                     ``u_refstore.u_bank5.u_macro/clk0``
-================================ =================================== ==========================================
+================================== =================================== ==============================================
+case                               change                              result
+================================== =================================== ==============================================
+``tests/eco2/gate_held_open``      read gate of REF3 enabled in every  idle pulse at
+                                   cycle                               ``u_refstore.u_bank3.u_macro/clk1``, and
+                                                                       no other error
+``tests/eco2/gate_held_shut``      write gate of REF5 never enabled    no pulse in a selecting cycle at
+                                                                       ``u_refstore.u_bank5.u_macro/clk0``
+``tests/eco2/no_closing_pulse``    read gate of the even gate state    no pulse in a closing cycle at
+                                   bank enabled by its chip select     ``u_gatestate.u_bank_even.u_macro/clk1``, and
+                                   alone                               no other error
+================================== =================================== ==============================================
 
-A gate held open changes no host word, so only the clock rule finds it.
-Sign-off's mutant check sets such a mutant aside (an SRAM gate's enable stuck
-at 1 changes only the macro's idle pins) rather than counting it as caught.
+The gate held open also pulses twice in idle cycles before the checks start,
+which shows the last fault of the table. A gate held open or without its
+closing pulse changes no host word, so only the clock rule finds it.
+
+Sign-off's coverage and mutant checks on the release 1.2 sources
+(``signoff run signoff/xcor_eco2.toml --only lock,design,bench,coverage,mutants``)
+gave these figures:
+
+========================= ================== ==================
+figure                    1.1                1.2
+========================= ================== ==================
+lines                     100% (546 of 546)  100% (550 of 550)
+branches                  99.5% (207 of 208) 99.5% (207 of 208)
+mutants, all modules      29 of 30           29 of 30
+mutants, control logic    15 of 20           15 of 20
+========================= ================== ==================
+
+The survivors are the six of release 1.1. Sign-off sets aside, without
+proof, mutants that change only a macro's idle pins, unused reads, the order
+of words or scan mode. Among them are the write gate of REF5 with its enable
+stuck at 1 and, in control logic, three mutants of the select registers
+(``select1_q`` of REF2 inverted, ``select0_q`` of REF4 inverted and
+``select1_q`` of REF0 stuck at 1). The fourth set aside in control logic is
+``trigger_accept`` stuck at 1 in the host interface. Applied to a copy of the
+sources, each of the three select register mutants fails the clock rule in
+the workload run, on its pin alone, with pulses in idle cycles (the two
+inverted ones also with closing cycles without a pulse). A select register
+stuck at 0 is the bad case ``no_closing_pulse``.
 
 ``make eco2-speckle-seeds`` runs the speckle check for seeds 1 to 20 on the
 release 1.2 sources and fails on a miss. ``make eco2-mutant-proofs`` runs the

@@ -39,7 +39,7 @@ eco2-clock-rule: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RULE)
 	cat $(ECO2_CLOCK_DIR)/pulse_rates.txt
 	@echo "eco2-clock-rule: every run passed the clock rule at 16 macro clock pins"
 
-# Clock rule on RTL with one gate held open or shut
+# Clock rule on RTL with one gate enable changed
 # The patch goes on a copy of the release 1.2 sources, and the workload run must fail on that pin
 # alone with the given message. Arguments: case, pin, message, target name.
 define eco2_clock_rule_bad
@@ -58,12 +58,12 @@ define eco2_clock_rule_bad
 	test "$$(grep '^clock rule: .* failed in' $(ECO2_CHECKS_DIR)/$(1)/run.log | cut -d ' ' -f 3)" = "$(2)"
 endef
 
-.PHONY: eco2-clock-rule-bad eco2-gate-held-open eco2-gate-held-shut
-eco2-clock-rule-bad: eco2-gate-held-open eco2-gate-held-shut
+.PHONY: eco2-clock-rule-bad eco2-gate-held-open eco2-gate-held-shut eco2-no-closing-pulse
+eco2-clock-rule-bad: eco2-gate-held-open eco2-gate-held-shut eco2-no-closing-pulse
 
 # A gate held open passes every function check, so the clock rule alone must fail it.
 eco2-gate-held-open: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RULE) tests/eco2/gate_held_open.patch
-	$(call eco2_clock_rule_bad,gate_held_open,u_refstore.u_bank3.u_macro/clk1,rose in a cycle that does not select its port,$@)
+	$(call eco2_clock_rule_bad,gate_held_open,u_refstore.u_bank3.u_macro/clk1,rose in a cycle that neither selects its port nor follows one that does,$@)
 	if grep '^ERROR' $(ECO2_CHECKS_DIR)/gate_held_open/run.log | grep -v 'clock rule: '; then \
 	  echo "$@: the gate held open failed more than the clock rule"; exit 1; \
 	fi
@@ -73,6 +73,15 @@ eco2-gate-held-open: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RU
 eco2-gate-held-shut: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RULE) tests/eco2/gate_held_shut.patch
 	$(call eco2_clock_rule_bad,gate_held_shut,u_refstore.u_bank5.u_macro/clk0,did not pulse in a cycle that selects its port,$@)
 	@echo "$@: the clock rule failed u_refstore.u_bank5.u_macro/clk0 alone, as it should"
+
+# A gate without its select register stops right after a read and leaves the row open. The words
+# stay right, so the clock rule alone must fail it.
+eco2-no-closing-pulse: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RULE) tests/eco2/no_closing_pulse.patch
+	$(call eco2_clock_rule_bad,no_closing_pulse,u_gatestate.u_bank_even.u_macro/clk1,did not pulse in the cycle after one that selects its port,$@)
+	if grep '^ERROR' $(ECO2_CHECKS_DIR)/no_closing_pulse/run.log | grep -v 'clock rule: '; then \
+	  echo "$@: the gate without a closing pulse failed more than the clock rule"; exit 1; \
+	fi
+	@echo "$@: the clock rule failed u_gatestate.u_bank_even.u_macro/clk1 alone, as it should"
 
 # Speckle run over seeds 1 to 20 on release 1.2
 # A seed that misses fails the target, as for release 1.1.

@@ -1,8 +1,9 @@
 // Macro clock rule checkers
 
-// A macro's clock pin may rise only in a clk_smp cycle whose chip select of that port was low before the
-// rising edge, and must rise exactly once in every such cycle. Each checker reports to xcor_tb, which
-// gives the verdict, so the bench runs with +clock_rule when this file is compiled with it.
+// A macro's clock pin must rise exactly once in every clk_smp cycle whose chip select of that port was
+// low before the rising edge, exactly once in the cycle after each such cycle, and never in any other
+// cycle. Each checker reports to xcor_tb, which gives the verdict, so the bench runs with +clock_rule
+// when this file is compiled with it.
 module xcor_macro_clock_rule (
   input logic clk0,
   input logic csb0,
@@ -29,13 +30,16 @@ module xcor_macro_clock_rule (
     logic    select_seen;
     logic    select_before;
     realtime select_change;
-    logic    select_settled;
+    logic    select_at_edge;
     bit      selected;
+    bit      after_selecting;
     int      rises;
 
     initial begin
       select_change = -1.0;
+      select_at_edge = 1'bx;
       selected = 0;
+      after_selecting = 0;
       rises = 0;
       #0.1;
       select_seen = pin_select_n[port];
@@ -52,21 +56,23 @@ module xcor_macro_clock_rule (
       select_seen = pin_select_n[port];
     end
 
-    // Judge each rise of the pin
+    // Count the rises of the pin
+    // A power-up pulse goes from 0 to X in a four-state run, which counts as a rise too.
     always @(posedge pin_clock[port]) begin
-      select_settled = ($realtime == select_change) ? select_before : pin_select_n[port];
       rises++;
-      if (xcor_tb.checks_on) xcor_tb.clock_pin_rose(pin_name[port], select_settled);
     end
 
     // Note whether the clk_smp edge selects the port
     always @(posedge xcor_tb.clk_smp) begin
-      selected = (($realtime == select_change) ? select_before : pin_select_n[port]) === 1'b0;
+      select_at_edge = ($realtime == select_change) ? select_before : pin_select_n[port];
+      selected = select_at_edge === 1'b0;
     end
 
-    // Close the cycle at the falling edge, after every rise of its rising edge
+    // Judge the cycle at the falling edge, after every rise of its rising edge
     always @(negedge xcor_tb.clk_smp) begin
-      if (xcor_tb.checks_on) xcor_tb.clock_cycle_done(pin_name[port], selected, rises);
+      if (xcor_tb.checks_on) xcor_tb.clock_cycle_done(pin_name[port], select_at_edge, after_selecting, rises);
+      else xcor_tb.clock_cycle_early(pin_name[port], selected, after_selecting, rises);
+      after_selecting = selected;
       rises = 0;
     end
   end
