@@ -47,9 +47,13 @@ $(ECO2_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha
 # Gates of the synthesized patch
 ECO2_GATES := $(ECO2_SYNTH_DIR)/clock_gates.csv
 
-$(ECO2_GATES): $(ECO2_NETLIST) scripts/clock_gates.py
-	python3 scripts/clock_gates.py $(ECO2_NETLIST) --output $@.new
-	mv $@.new $@
+ECO2_SCHEDULE := $(ECO2_SYNTH_DIR)/skew_schedule.csv
+
+# The schedule of release 1.2 adds the select registers of the read clocks to their pins' groups.
+$(ECO2_GATES) $(ECO2_SCHEDULE) &: $(ECO2_NETLIST) scripts/clock_gates.py $(CTS_DIR)/skew_schedule.csv
+	python3 scripts/clock_gates.py $(ECO2_NETLIST) --output $(ECO2_GATES).new \
+	  --schedule $(CTS_DIR)/skew_schedule.csv --schedule-output $(ECO2_SCHEDULE)
+	mv $(ECO2_GATES).new $(ECO2_GATES)
 
 # Clock gates in the released layout
 # Each gate takes the place of the last buffer of its macro pin's branch, and the changed nets are
@@ -71,11 +75,11 @@ $(ECO2_INSERT_DIR)/$(FLOW_DESIGN).def: $(ECO2_INSERT_DIR)/$(FLOW_DESIGN).odb
 ECO2_MEASURE_DIR := $(ECO2_DIR)/measure
 
 $(ECO2_MEASURE_DIR)/inputs.sha: eco2-always $(ECO2_INSERT_DIR)/$(FLOW_DESIGN).odb
-	@scripts/stamp.sh $@ $(ECO2_INSERT_DIR)/$(FLOW_DESIGN).def $(CTS_DIR)/skew_schedule.csv $(FUNC_SDC) $(SHIFT_SDC) \
+	@scripts/stamp.sh $@ $(ECO2_INSERT_DIR)/$(FLOW_DESIGN).def $(ECO2_SCHEDULE) $(FUNC_SDC) $(SHIFT_SDC) \
 	  flow/timing.tcl flow/eco_measure.tcl
 
 $(ECO2_MEASURE_DIR)/arrivals.csv: $(ECO2_MEASURE_DIR)/inputs.sha
-	set -o pipefail; env $(MEASURE_ENV) ROUTE_DEF=$(ECO2_INSERT_DIR)/$(FLOW_DESIGN).def SCHEDULE=$(CTS_DIR)/skew_schedule.csv \
+	set -o pipefail; env $(MEASURE_ENV) ROUTE_DEF=$(ECO2_INSERT_DIR)/$(FLOW_DESIGN).def SCHEDULE=$(ECO2_SCHEDULE) \
 	  RESULTS_DIR=$(ECO2_MEASURE_DIR) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/eco_measure.tcl 2>&1 | tee $(ECO2_MEASURE_DIR)/measure.log
 
 # Trim, repair and finish the gated layout
@@ -85,13 +89,13 @@ ECO2_FINAL_DIR := $(ECO2_DIR)/final
 
 $(ECO2_FINAL_DIR)/inputs.sha: eco2-always $(ECO2_MEASURE_DIR)/arrivals.csv
 	@scripts/stamp.sh $@ $(ECO2_INSERT_DIR)/$(FLOW_DESIGN).odb $(ECO2_INSERT_DIR)/start_cells.txt $(ECO2_MEASURE_DIR)/arrivals.csv \
-	  $(ECO2_GATES) $(CTS_DIR)/skew_schedule.csv $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_ANTENNA_LEF) \
+	  $(ECO2_GATES) $(ECO2_SCHEDULE) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_ANTENNA_LEF) \
 	  flow/settings.tcl flow/timing.tcl flow/clock_gate_eco.tcl
 
 $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def: $(ECO2_FINAL_DIR)/inputs.sha
 	set -o pipefail; env $(BACKEND_ENV) INSERT_ODB=$(ECO2_INSERT_DIR)/$(FLOW_DESIGN).odb \
 	  START_CELLS=$(ECO2_INSERT_DIR)/start_cells.txt ECO_SPEF=$(ECO2_MEASURE_DIR)/routed_ss.spef \
-	  ARRIVALS=$(ECO2_MEASURE_DIR)/arrivals.csv SCHEDULE=$(CTS_DIR)/skew_schedule.csv CLOCK_GATES=$(ECO2_GATES) \
+	  ARRIVALS=$(ECO2_MEASURE_DIR)/arrivals.csv SCHEDULE=$(ECO2_SCHEDULE) CLOCK_GATES=$(ECO2_GATES) \
 	  RESULTS_DIR=$(ECO2_FINAL_DIR) $(PNR) flow/clock_gate_eco.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/eco.log
 	cp $(ECO1_FINAL_DIR)/scan_chains.txt $(ECO2_FINAL_DIR)/scan_chains.txt
 
@@ -102,8 +106,8 @@ $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).v $(ECO2_FINAL_DIR)/scan_chains.txt: $(ECO2_FIN
 .PHONY: eco2-checks eco2-clock-check eco2-check-floorplan eco2-scan-shift eco2-xstate
 eco2-checks: eco2-clock-check eco2-check-floorplan eco2-scan-shift eco2-xstate
 
-eco2-clock-check: $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def $(CTS_DIR)/skew_schedule.csv
-	set -o pipefail; env $(CLOCK_CHECK_ENV) SCHEDULE=$(CTS_DIR)/skew_schedule.csv \
+eco2-clock-check: $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def $(ECO2_SCHEDULE)
+	set -o pipefail; env $(CLOCK_CHECK_ENV) SCHEDULE=$(ECO2_SCHEDULE) \
 	  CHECK_DEF=$(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def CHECK_SPEF=$(ECO2_FINAL_DIR)/clock_check.spef \
 	  HOLD_CELLS="$(CTS_DIR)/hold_cells.txt $(ROUTE_DIR)/hold_cells.txt $(ECO1_FINAL_DIR)/hold_cells.txt $(ECO2_FINAL_DIR)/hold_cells.txt" \
 	  $(OPENROAD) -no_init -exit scripts/clock_check.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/clock_check.log
@@ -136,7 +140,7 @@ $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).gds $(ECO2_PICTURE) &: $(ECO2_FINAL_DIR)/$(FLOW
 # scripts/frozen_gates.py writes it from the 1.1 and the 1.2 layout, and it is committed. The check
 # writes it again and fails where the committed table no longer matches the 1.2 layout.
 ECO2_FROZEN := signoff/xcor_eco2_frozen.toml
-ECO2_FROZEN_ARGS := --gates 'u_*.u_clk0_gate.*' 'u_*.u_clk1_gate.*' --branch 'clock_u_*_u_bank*_clk[01]_*' --sinks 'u_*.u_macro'
+ECO2_FROZEN_ARGS := --gates 'u_*.u_clk0_gate.*' 'u_*.u_clk1_gate.*' 'u_*.select?_q$$_DFF_P_' --branch 'clock_u_*_u_bank*_clk[01]_*' --sinks 'u_*.u_macro'
 
 .PHONY: eco2-frozen eco2-frozen-check eco2-frozen-check-bad
 eco2-frozen: scripts/frozen_gates.py
@@ -202,9 +206,9 @@ eco2-checks: eco2-enable-paths
 .PHONY: eco2-arrivals
 eco2-arrivals: $(ECO2_DIR)/final_measure/arrivals.csv
 
-$(ECO2_DIR)/final_measure/arrivals.csv: $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def flow/eco_measure.tcl $(CTS_DIR)/skew_schedule.csv
+$(ECO2_DIR)/final_measure/arrivals.csv: $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def flow/eco_measure.tcl $(ECO2_SCHEDULE)
 	mkdir -p $(@D)
-	set -o pipefail; env $(MEASURE_ENV) ROUTE_DEF=$(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def SCHEDULE=$(CTS_DIR)/skew_schedule.csv \
+	set -o pipefail; env $(MEASURE_ENV) ROUTE_DEF=$(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def SCHEDULE=$(ECO2_SCHEDULE) \
 	  RESULTS_DIR=$(@D) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/eco_measure.tcl 2>&1 | tee $(@D)/measure.log
 
 eco2-checks: eco2-arrivals

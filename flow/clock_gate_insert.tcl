@@ -68,15 +68,23 @@ close $file
 
 # Put each gate in place of the branch's last buffer
 # The gate sits where the buffer 30 um before the macro pin sat, and drives the same short wire,
-# so that the branch above it is kept. Its enable is the port's chip select, inverted beside it.
+# so that the branch above it is kept. Beside it, an inverter turns the port's chip select into a
+# select, the port's select register takes it on the gated clock, and an OR of the two enables
+# the gate.
 remove_fillers
 global_route -start_incremental
-set enable_cell sky130_fd_sc_hd__inv_2
+set inverter_cell sky130_fd_sc_hd__inv_2
+set or_cell sky130_fd_sc_hd__or2_2
 set added {}
 set removed {}
 set touched [dict create]
+proc place_beside {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 foreach row $gates {
-  lassign $row gate master macro clock_pin select_pin
+  lassign $row gate master macro clock_pin select_pin register register_master
   set macro_inst [$block findInst $macro]
   if {$macro_inst eq "NULL"} {
     error "clock gates: no macro $macro"
@@ -104,29 +112,42 @@ foreach row $gates {
   odb::dbInst_destroy $buffer
 
   set cell [odb::dbInst_create $block [$db findMaster $master] $gate]
-  $cell setOrient $orient
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
+  place_beside $cell $x $y $orient
   $cell setDoNotTouch 0
   [$cell findITerm CLK] connect $branch_net
   [$cell findITerm GCLK] connect $clock_net
 
   regsub {\.u_cell$} $gate {} wrapper
-  set enable_net [odb::dbNet_create $block ${wrapper}.enable]
-  set inverter [odb::dbInst_create $block [$db findMaster $enable_cell] ${wrapper}.select_inv]
-  $inverter setOrient $orient
-  $inverter setLocation $x $y
-  $inverter setPlacementStatus PLACED
+  regsub {\.[^.]*$} $wrapper {} bank
+  set port [string index $clock_pin end]
+  set selected [odb::dbNet_create $block ${wrapper}.select]
+  set held [odb::dbNet_create $block ${bank}.select${port}_q]
+  set enable [odb::dbNet_create $block ${wrapper}.enable]
+
+  set inverter [odb::dbInst_create $block [$db findMaster $inverter_cell] ${wrapper}.select_inv]
+  place_beside $inverter $x $y $orient
   [$inverter findITerm A] connect $select_net
-  [$inverter findITerm Y] connect $enable_net
-  [$cell findITerm GATE] connect $enable_net
+  [$inverter findITerm Y] connect $selected
+
+  set flop [odb::dbInst_create $block [$db findMaster $register_master] $register]
+  place_beside $flop $x $y $orient
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm D] connect $selected
+  [$flop findITerm Q] connect $held
+
+  set either [odb::dbInst_create $block [$db findMaster $or_cell] ${wrapper}.enable_or]
+  place_beside $either $x $y $orient
+  [$either findITerm A] connect $selected
+  [$either findITerm B] connect $held
+  [$either findITerm X] connect $enable
+  [$cell findITerm GATE] connect $enable
   $cell setDoNotTouch 1
   foreach net [list $branch_net $clock_net] {
     $net setDoNotTouch 1
   }
 
-  lappend added $cell $inverter
-  foreach net [list $branch_net $clock_net $select_net $enable_net] {
+  lappend added $cell $inverter $flop $either
+  foreach net [list $branch_net $clock_net $select_net $selected $held $enable] {
     dict set touched [$net getName] $net
   }
   puts "Clock gates: $gate replaces [lindex $removed end] at $macro/$clock_pin"

@@ -80,8 +80,9 @@ reason = "configuration words carry their setting code in bits 31:28 and their v
 
 # ECO targets
 # From the synthesized patch and the 1.1 layout before the ECO (see the run record): the patch adds
-# 16 clock gates, each with the inverter of its enable in the layout, and the 16 gated branches of
-# the 1.1 layout hold 75 cells besides their taps on the trunk.
+# 16 clock gates and 16 select registers, each pair with an OR of its enable and, in the layout,
+# an inverter of the chip select, and the 16 gated branches of the 1.1 layout hold 75 cells
+# besides their taps on the trunk.
 
 [[goal]]
 figure = "power_mw"
@@ -89,8 +90,8 @@ max = 80.0
 
 [[goal]]
 figure = "cells_added"
-max = 64
-# The 32 new cells, and as many again for pads, repair buffers and antenna diodes.
+max = 128
+# The 64 new cells, and as many again for pads, repair buffers and antenna diodes.
 
 [[goal]]
 figure = "cells_removed"
@@ -104,6 +105,6 @@ max = 75
 
 [[goal]]
 figure = "nets_rerouted"
-max = 321
-# Three nets for each cell of the gated branches and each new enable and select net: its own and
-# those of neighbours that the router moves.
+max = 417
+# Three nets for each cell of the gated branches and each of the 64 new nets of the gates: its
+# own and those of neighbours that the router moves.
