@@ -140,7 +140,7 @@ $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).gds $(ECO2_PICTURE) &: $(ECO2_FINAL_DIR)/$(FLOW
 # scripts/frozen_gates.py writes it from the 1.1 and the 1.2 layout, and it is committed. The check
 # writes it again and fails where the committed table no longer matches the 1.2 layout.
 ECO2_FROZEN := signoff/xcor_eco2_frozen.toml
-ECO2_FROZEN_ARGS := --gates 'u_*.u_clk0_gate.*' 'u_*.u_clk1_gate.*' 'u_*.select?_q$$_DFF_P_' --branch 'clock_u_*_u_bank*_clk[01]_*' --sinks 'u_*.u_macro'
+ECO2_FROZEN_ARGS := --gates 'u_*.u_clk0_gate.*' 'u_*.u_clk1_gate.*' 'u_*.select0_q*' 'u_*.select1_q*' --branch 'clock_u_*_u_bank*_clk[01]_*' --sinks 'u_*.u_macro'
 
 .PHONY: eco2-frozen eco2-frozen-check eco2-frozen-check-bad
 eco2-frozen: scripts/frozen_gates.py
