@@ -158,22 +158,24 @@ G5   A macro whose pin does not pulse keeps       minor    No held word is used:
 G6   Scan shift with random chip selects, and the minor    None for the design: a pin pulses where its  ``eco2-enable-paths`` in ``shift``; the
      first functional cycle after it.                      chip select is low and in the cycle after,   rule in shift is argued only (the scan
                                                            in every mode, and the enables meet 40 ns    shift simulation does not bind the
-                                                           with 28.6 ns to spare. The specification's   checker, and no bench run shifts)
+                                                           with 27.9 ns to spare. The specification's   checker, and no bench run shifts)
                                                            *Clocks and modes* still said the clock
                                                            gates are open in ``shift``; it now names
                                                            the core's gates.
-G7   Setup of a REF read gate's enable at ss,     minor    None: 1.369 ns at REF2, against 1.912 ns for ``make eco2-enable-paths``; sign-off setup
-     checked at the gate's ``CLK``, a gate delay           the address and 1.822 ns for the read in the of the 1.2 layout (worst 0.472 ns,
-     before the macro pin and 0.55 ns early.               1.2 clock check. The plan quoted 1.99 ns     elsewhere)
-                                                           from the 1.0 layout and now quotes the 1.2
-                                                           figures.
-G8   Hold at ff on the enables and on the macro   none     None: enables keep at least 0.684 ns         ``make eco2-enable-paths``; sign-off hold
-     pins whose branches were trimmed (REF0                (GS_EVEN ``clk0``), and an earlier write     at ff (worst 0.051 ns, not at a macro)
+G7   Setup of a REF read gate's enable at ss,     minor    None: 0.664 ns at REF2 through the inverter  ``make eco2-enable-paths``; sign-off setup
+     checked at the gate's ``CLK``, a gate delay           and OR2, against 1.912 ns for the address    of the 1.2 layout (worst 0.472 ns,
+     before the macro pin and 0.55 ns early.               and 1.813 ns for the read in the 1.2 clock   elsewhere)
+                                                           check. The plan quoted 1.99 ns from the 1.0
+                                                           layout and now quotes the 1.2 figures.
+G8   Hold at ff on the enables and on the macro   none     None: enables keep at least 0.311 ns         ``make eco2-enable-paths``; sign-off hold
+     pins whose branches were trimmed (REF0                (REF0 ``clk1``, from its select register     at ff (worst 0.051 ns, not at a macro)
+                                                           through the OR2), select registers 0.564
+                                                           ns, and an earlier write
      ``clk0`` lost a pad and arrives 0.29 ns               clock only eases hold at its pins.
      earlier at ss).
-G9   Gated branches against the 0.15 ns           none     None: REF within 0.046 ns at ss and 0.059 ns ``make eco2-clock-check``; write clocks by
-     tolerance; write clocks against the flops             at ff, GS within 0.092 and 0.085 ns. Write   ``make eco2-arrivals`` and sign-off setup
-     and the 4.0 ns insertion limit.                       clocks arrive at 3.695 to 3.817 ns at ss     and hold only
+G9   Gated branches against the 0.15 ns           none     None: REF within 0.054 ns at ss and ff, GS   ``make eco2-clock-check``; write clocks by
+     tolerance; write clocks against the flops             within 0.095 and 0.092 ns. Write clocks      ``make eco2-arrivals`` and sign-off setup
+     and the 4.0 ns insertion limit.                       arrive at 3.631 to 3.810 ns at ss            and hold only
                                                            (flop mean 3.745 ns). They have no tolerance
                                                            of their own. The plan now says that they
                                                            are held only by the insertion limit and
@@ -187,9 +189,9 @@ G10  Enable glitches, the latch before the first  none     None: a glitch while 
                                                            first edge, so a pin can pulse once there
                                                            with its chip select high, which the
                                                            specification states as the rule's one
-                                                           exception. Pulse width keeps 5.09 ns, and
-                                                           pin slew is 0.134 to 0.155 ns against 0.5
-                                                           ns.
+                                                           exception. Pin slew is 0.142 to 0.177 ns
+                                                           against 0.5 ns; sign-off's pulse width
+                                                           check passes.
 G11  Sign-off's own bench leaves the checker out, minor    None for the bench, which must not reach     ``make eco2-clock-rule``, ``make
      so a gate held open passes sign-off. The 1.2          inside the design: ``make signoff`` runs the eco2-clock-rule-bad``; RTL only, never on
      sign-off on disk ran before the frozen table          rule on RTL and its bad cases. A new         the netlist

@@ -333,21 +333,22 @@ layout the REF read clocks arrived 0.04 to 0.11 ns earlier than their offset
 (0.59 to 0.66 ns before the mean flop arrival), because the skew schedule's
 limit on REF, the earliness that its slowest branch reaches without delay
 (0.575 ns), was set on placed-layout estimates. With the gate in, REF0 and
-REF3, which have no pad, reach 0.54 ns, and the other REF branches are
+REF3, which have no pad, reach 0.53 ns, and the other REF branches are
 trimmed to the same place. The GS branches keep four pads each and are
 trimmed toward 0.45 ns.
 
 The gate moves the paying path of REF. The enable of a REF read gate is
 checked at the gate's ``CLK``, a gate delay before the pin, with the gate's
-own setup, so it has less time than the address of the same read. At the kept
-offset its worst setup slack is 1.37 ns, against 1.91 ns for the address and
-1.82 ns for the read in the clock check of the 1.2 layout, and the even split
-of the read slack (1.24 ns at zero offset) and this enable slack would put REF
-near 0.30 ns early. The offset is not moved there: both slacks keep more than
-1.3 ns, the read clock of REF0 and REF3 cannot reach a later target without
-new pads, and each pad moved is a change to the released clock tree. GS and
-the write clocks keep their paying paths, since their enables have more than
-5 ns.
+own setup, and it passes the inverter and the OR2 after the decode, so it has
+less time than the address of the same read. At the kept offset its worst
+setup slack is 0.66 ns, against 1.91 ns for the address and 1.81 ns for the
+read in the clock check of the 1.2 layout. The even split of the read slack
+and this enable slack would now put REF at about zero offset. The offset is
+not moved there: every slack of the group stays positive, and the block's
+worst setup slack (0.472 ns) lies elsewhere, while a later REF clock would
+need new pads in all six read branches, each a change to the released clock
+tree. GS and the write clocks keep their paying paths, since their enables
+have more than 5 ns.
 
 The select registers are sinks on their pins' nets. The eight on read clocks
 (REF and GS ``clk1``) are therefore early with their pins, and the schedule
@@ -359,34 +360,37 @@ arrival.
 ======== ================================ ======== ============================================
 group    sinks                            offset   reason
 ======== ================================ ======== ============================================
-REF      ``clk1`` of REF0 to REF5 and     0.55 ns  kept, met within 0.05 ns at ss; the enable
-         their select registers           early    path keeps 1.37 ns of setup slack
+REF      ``clk1`` of REF0 to REF5 and     0.55 ns  kept, met within 0.06 ns at ss and ff; the
+         their select registers           early    enable keeps 0.66 ns of setup slack
 GS       ``clk1`` of GS_EVEN and GS_ODD   0.45 ns  kept, met within 0.10 ns at ss and ff
          and their select registers       early
 write    ``clk0`` of all eight banks      none     balanced to the mean flop arrival, as in 1.1
 WIN      next-window registers            none     the reference read keeps 1.8 ns of setup slack
 ======== ================================ ======== ============================================
 
-The enable paths end at the gates' ``GATE`` pins. Setup is timed at ss and
-hold at ff, in both modes, on wires that the open extractor gives for each
-corner (``make eco2-enable-paths``, on the layout of the run named in the
-record). The worst of each row is in mode ``func``:
+The enable paths end at the gates' ``GATE`` pins, and the select paths at
+the select registers' ``D`` pins. Setup is timed at ss and hold at ff, in
+both modes, on wires that the open extractor gives for each corner
+(``make eco2-enable-paths``, on the layout of run r14). The worst of each row
+is in mode ``func``. The worst hold of every enable is the path from the
+select register through the OR2:
 
-================= ================================ ====================== ====================== ==================================
-pins              port selected by                 setup slack at ss, ns  hold slack at ff, ns   worst setup path starts at
-================= ================================ ====================== ====================== ==================================
-REF ``clk1``      ``read_bank[b]``                 1.369                  1.151                  ``u_gatectl.prefetch``
-REF ``clk0``      ``write_bank[b]``                6.394                  0.907                  ``u_refstore.write_gate[9]``
-GS ``clk0``       ``write_even``, ``write_odd``    7.660                  0.684                  ``u_gatectl.decide_valid``
-GS ``clk1``       ``read_even``, ``read_odd``      5.277                  0.963                  ``u_fir.pre_valid``
-================= ================================ ====================== ====================== ==================================
+================= ================================ ============= ============ ============= ============ ==============================
+pins              port selected by                 enable setup  enable hold  select setup  select hold  worst enable setup starts at
+                                                   at ss, ns     at ff, ns    at ss, ns     at ff, ns
+================= ================================ ============= ============ ============= ============ ==============================
+REF ``clk1``      ``read_bank[b]``                 0.664         0.311        1.690         1.010        ``u_gatectl.prefetch``
+REF ``clk0``      ``write_bank[b]``                6.034         0.317        6.870         0.778        ``u_refstore.write_gate[8]``
+GS ``clk0``       ``write_even``, ``write_odd``    7.204         0.328        8.165         0.564        ``u_gatectl.decide_valid``
+GS ``clk1``       ``read_even``, ``read_odd``      5.059         0.314        5.705         0.838        ``u_fir.pre_valid``
+================= ================================ ============= ============ ============= ============ ==============================
 
 The clock check holds every SRAM pin to the insertion limit of 4.0 ns, and
 each scheduled pin and select register within 0.15 ns of its offset at ss and
-ff. The write clocks have no tolerance of their own. They arrive at 3.695 to
-3.817 ns at ss, against a flop mean of 3.745 ns, and are held only by the
+ff. The write clocks have no tolerance of their own. They arrive at 3.631 to
+3.810 ns at ss, against a flop mean of 3.745 ns, and are held only by the
 insertion limit and by sign-off's setup and hold checks. Each pin now sees a
-transition of 0.13 to 0.16 ns at ss from its gate, where the ``clkbuf_8`` gave
+transition of 0.14 to 0.18 ns at ss from its gate, where the ``clkbuf_8`` gave
 below 0.1 ns.
 
 The delay pads of each SRAM branch in the routed layout of 1.1, between its

@@ -14,13 +14,14 @@ set ::clock_tree_built 1
 source [file join $root flow timing.tcl]
 
 # Read the gates
-set gates {}
+# Each gate has two ends to time: its enable, and the data input of its select register.
+set ends {}
 foreach line [lrange [split [string trim [read [open $::env(CLOCK_GATES)]]] \n] 1 end] {
-  lassign [split $line ,] gate master macro clock_pin
-  lappend gates $gate $macro/$clock_pin
+  lassign [split $line ,] gate master macro clock_pin select_pin register
+  lappend ends $gate/GATE $macro/$clock_pin $register/D $macro/$clock_pin
 }
-if {[llength $gates] != 32} {
-  error "enable paths: [expr {[llength $gates] / 2}] gates listed, 16 expected"
+if {[llength $ends] != 64} {
+  error "enable paths: [expr {[llength $ends] / 4}] gates listed, 16 expected"
 }
 
 # Time each enable at its corner
@@ -30,15 +31,15 @@ set rows {}
 foreach corner {ss ff} side {max min} spef [list $::env(SPEF_SS) $::env(SPEF_FF)] {
   read_spef $spef
   foreach mode {func shift} {
-    foreach {gate pin} $gates {
-      set path [lindex [find_timing_paths -scenes ${corner}_$mode -path_delay $side -to [get_pins $gate/GATE]] 0]
+    foreach {end pin} $ends {
+      set path [lindex [find_timing_paths -scenes ${corner}_$mode -path_delay $side -to [get_pins $end]] 0]
       if {$path eq {}} {
-        error "enable paths: no timed path to $gate/GATE in ${corner}_$mode"
+        error "enable paths: no timed path to $end in ${corner}_$mode"
       }
       set slack [get_property $path slack]
       set start [get_full_name [get_property $path startpoint]]
-      lappend rows [format "%s,%s,%s,%s,%.4f,%s" $pin $gate ${corner}_$mode [expr {$side eq "max" ? "setup" : "hold"}] $slack $start]
-      puts [format "Enable paths: %-36s %-8s %-5s %7.3f ns from %s" $pin ${corner}_$mode \
+      lappend rows [format "%s,%s,%s,%s,%.4f,%s" $pin $end ${corner}_$mode [expr {$side eq "max" ? "setup" : "hold"}] $slack $start]
+      puts [format "Enable paths: %-36s %-6s %-8s %-5s %7.3f ns from %s" $pin [file tail $end] ${corner}_$mode \
         [expr {$side eq "max" ? "setup" : "hold"}] $slack $start]
     }
   }
@@ -47,18 +48,21 @@ foreach corner {ss ff} side {max min} spef [list $::env(SPEF_SS) $::env(SPEF_FF)
 # Report the worst of each group
 set file [open $::env(OUTPUT) w]
 puts $file "# Enable paths of the SRAM clock gates, written by scripts/enable_paths.tcl"
-puts $file "pin,gate,scene,check,slack_ns,startpoint"
+puts $file "pin,endpoint,scene,check,slack_ns,startpoint"
 puts $file [join $rows \n]
 close $file
 foreach {group pattern} {REF_clk1 *u_refstore*/clk1 REF_clk0 *u_refstore*/clk0 GS_clk1 *u_gatestate*/clk1 GS_clk0 *u_gatestate*/clk0} {
-  foreach check {setup hold} {
-    set worst {}
-    foreach row $rows {
-      lassign [split $row ,] pin gate scene kind slack start
-      if {[string match $pattern $pin] && $kind eq $check && ($worst eq {} || $slack < [lindex $worst 0])} {
-        set worst [list $slack $pin $scene $start]
+  foreach end {GATE D} {
+    foreach check {setup hold} {
+      set worst {}
+      foreach row $rows {
+        lassign [split $row ,] pin endpoint scene kind slack start
+        if {[string match $pattern $pin] && [string match */$end $endpoint] && $kind eq $check
+            && ($worst eq {} || $slack < [lindex $worst 0])} {
+          set worst [list $slack $pin $scene $start]
+        }
       }
+      puts [format "Enable paths: worst %-5s %-8s %-4s %7.3f ns at %s in %s, from %s" $check $group $end {*}$worst]
     }
-    puts [format "Enable paths: worst %-5s %-8s %7.3f ns at %s in %s, from %s" $check $group {*}$worst]
   }
 }
