@@ -40,6 +40,11 @@ $(SIM_DIR)/sram_model.v: $(SRAM_MODEL)
 
 SIM_CELLS := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 
+# Start every cell flop and latch at 1
+# A netlist run from X never clears a register without reset that its own gated clock loads, such as
+# a select register of the release 1.2 SRAM clock gates, so its gated clock stays unknown.
+SIM_NETLIST_START := -initreg 1
+
 sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	mkdir -p $(SIM_DIR)
 	$(DESIGN_FIELD) bench plusargs > $(SIM_DIR)/runs.txt
