@@ -193,11 +193,11 @@ G10  Enable glitches, the latch before the first  none     None: a glitch while 
                                                            against 0.5 ns; sign-off's pulse width
                                                            check passes.
 G11  Sign-off's own bench leaves the checker out, minor    None for the bench, which must not reach     ``make eco2-clock-rule``, ``make
-     so a gate held open passes sign-off. The 1.2          inside the design: ``make signoff`` runs the eco2-clock-rule-bad``; RTL only, never on
-     sign-off on disk ran before the frozen table          rule on RTL and its bad cases. A new         the netlist
-     was written and fails it.                             sign-off run of the 1.2 layout is needed for
-                                                           the record. The plan states that the rule is
-                                                           checked on RTL only.
+     so a gate held open passes sign-off. The              inside the design: make signoff runs the     eco2-clock-rule-netlist`` and their bad
+     first 1.2 sign-off on disk ran before the             rule on the RTL and on the routed netlist,   cases; not in sign-off's own runs
+     frozen table was written and failed it.               each with its bad case, and the release run
+                                                           is the record (run r14). The plan states
+                                                           where the rule is checked.
 ==== ============================================ ======== ============================================ ==========================================
 
 G1 rests on the kit's transistor netlist of the macro, which no simulation of

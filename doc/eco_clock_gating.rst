@@ -510,10 +510,12 @@ fails a gate held open, a gate held shut and a gate without its closing pulse
 cycles, closing pulses, pulses and pulse rate, which the record compares with
 the table in `Expected power`_.
 
-The rule is checked on RTL only. Sign-off's bench must not reach inside the
-design, so its runs leave the checker out, and the gate-level runs do not
-bind it either. The open row that the closing pulse removes is argued from
-the kit's netlist of the macro and simulated nowhere.
+The rule is checked on the RTL and, with every run of the bench list, on the
+routed netlist (``make eco2-clock-rule-netlist``), by the project's own
+checker. Sign-off's bench must not reach inside the design, so its runs and
+its gate-level runs leave the checker out. The open row that the closing
+pulse removes is argued from the kit's netlist of the macro and simulated
+nowhere.
 
 The ECO
 -------

@@ -442,6 +442,30 @@ The gate held open also pulses twice in idle cycles before the checks start,
 which shows the last fault of the table. A gate held open or without its
 closing pulse changes no host word, so only the clock rule finds it.
 
+``make eco2-clock-rule-netlist`` checks the rule on the routed release 1.2
+netlist (``build/eco2/final/xcor.v``, without supplies) with the kit's
+functional cell models. It runs every run of the bench list with the
+checkers, which find all 16 pins under the netlist's flat names, and it
+applies the same pass test as on the RTL. The workload's pulse rates go to
+``build/eco2/checks/clock_rule_netlist/pulse_rates.txt`` and match those of
+the RTL at every pin. The netlist has the RTL's ports, so the bench holds
+``scan_en``, ``test_mode`` and ``scan_in`` low as in every run. The target
+does not build the layout, so you must run ``make eco2-layout`` first; ``make
+signoff`` runs it after the layout.
+
+The run covers the gates as the layout stage connected them: each gate's
+enable, its select register and the branch from the gate to its macro pin.
+The cells have no delay, so the setup and hold of the enable paths are left
+to ``make eco2-enable-paths``, and scan mode is not run. Every cell flop and
+latch starts at 1 in these runs, because a select register is loaded
+only by its own gated clock, which stays unknown until the port's first
+access, and every cycle before that access would count as an idle pulse.
+From ones, every pin shows its one allowed power-up pulse.
+``make eco2-clock-rule-netlist-bad`` ties the enable of the REF3 read gate
+(``u_refstore.u_bank3.u_clk1_gate.u_cell``) high in a copy of the netlist,
+and the workload run must then fail with an idle pulse at
+``u_refstore.u_bank3.u_macro/clk1`` and no other error.
+
 Sign-off's coverage and mutant checks on the release 1.2 sources
 (``signoff run signoff/xcor_eco2.toml --only lock,design,bench,coverage,mutants``)
 gave these figures:

@@ -83,6 +83,72 @@ eco2-no-closing-pulse: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_
 	fi
 	@echo "$@: the clock rule failed u_gatestate.u_bank_even.u_macro/clk1 alone, as it should"
 
+# Clock rule on the routed 1.2 netlist
+# Every run of the bench list goes on the routed netlist with the checker. The netlist without supplies has the RTL's ports, so the bench holds scan_en, test_mode and scan_in
+# low as in every run. Its cell flops start at 1, because from X the select registers of the gates
+# never load. The layout is not a prerequisite, so that this target never starts the backend.
+ECO2_ROUTED_NETLIST := $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).v
+ECO2_NETLIST_SIMULATE = $(ECO2_SIMULATE) $(SIM_NETLIST_START)
+ECO2_CLOCK_NETLIST_DIR := $(ECO2_CHECKS_DIR)/clock_rule_netlist
+
+.PHONY: eco2-clock-rule-netlist
+eco2-clock-rule-netlist: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RULE)
+	@test -s $(ECO2_ROUTED_NETLIST) || { echo "$@: no routed netlist $(ECO2_ROUTED_NETLIST), run make eco2-layout first"; exit 1; }
+	rm -rf $(ECO2_CLOCK_NETLIST_DIR)
+	mkdir -p $(ECO2_CLOCK_NETLIST_DIR)
+	$(ECO2_FIELD) bench plusargs > $(ECO2_CLOCK_NETLIST_DIR)/runs.txt
+	test -s $(ECO2_CLOCK_NETLIST_DIR)/runs.txt
+	failed=0; while read -r run; do \
+	  log=$(ECO2_CLOCK_NETLIST_DIR)/$$(echo $$run | tr -c 'a-z0-9=\n' _).log; \
+	  echo "$@: $$run, log in $$log"; \
+	  start=$$(date +%s); \
+	  $(ECO2_NETLIST_SIMULATE) $(ECO2_SRAM_MODEL) $(ECO2_ROUTED_NETLIST) $(ECO2_BENCH_FILES) $(ECO2_CLOCK_RULE) $$run +clock_rule \
+	    > $$log 2>&1 || true; \
+	  echo "$@: $$run took $$(($$(date +%s) - start)) s"; \
+	  grep '^clock rule: ' $$log || true; \
+	  { grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && grep -q '^clock rule: 16 macro clock pins' $$log; } || \
+	    { echo "$@: $$run failed"; failed=$$((failed + 1)); }; \
+	done < $(ECO2_CLOCK_NETLIST_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "$@: $$failed of $$(wc -l < $(ECO2_CLOCK_NETLIST_DIR)/runs.txt) runs failed"; exit 1; fi
+	grep '^pulse_rate ' $(ECO2_CLOCK_NETLIST_DIR)/_test=workload.log > $(ECO2_CLOCK_NETLIST_DIR)/pulse_rates.txt
+	test $$(wc -l < $(ECO2_CLOCK_NETLIST_DIR)/pulse_rates.txt) -eq 16
+	cat $(ECO2_CLOCK_NETLIST_DIR)/pulse_rates.txt
+	@echo "$@: every run passed the clock rule at 16 macro clock pins of the routed netlist"
+
+# Clock rule on the netlist with one gate held open
+# A copy of the routed netlist ties the enable of the REF3 read clock gate high. The workload run must
+# fail with an idle pulse on that pin alone and no other error.
+ECO2_CLOCK_NETLIST_BAD_DIR := $(ECO2_CHECKS_DIR)/clock_rule_netlist_bad
+ECO2_CLOCK_NETLIST_BAD_PIN := u_refstore.u_bank3.u_macro/clk1
+
+.PHONY: eco2-clock-rule-netlist-bad
+eco2-clock-rule-netlist-bad: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RULE)
+	@test -s $(ECO2_ROUTED_NETLIST) || { echo "$@: no routed netlist $(ECO2_ROUTED_NETLIST), run make eco2-layout first"; exit 1; }
+	rm -rf $(ECO2_CLOCK_NETLIST_BAD_DIR)
+	mkdir -p $(ECO2_CLOCK_NETLIST_BAD_DIR)
+	sed '/ \\u_refstore\.u_bank3\.u_clk1_gate\.u_cell /,/;/ s/\.GATE([^)]*)/.GATE(1'\''b1)/' $(ECO2_ROUTED_NETLIST) \
+	  > $(ECO2_CLOCK_NETLIST_BAD_DIR)/xcor.v
+	diff $(ECO2_ROUTED_NETLIST) $(ECO2_CLOCK_NETLIST_BAD_DIR)/xcor.v > $(ECO2_CLOCK_NETLIST_BAD_DIR)/netlist.diff || true
+	cat $(ECO2_CLOCK_NETLIST_BAD_DIR)/netlist.diff
+	test $$(grep -c '^[<>]' $(ECO2_CLOCK_NETLIST_BAD_DIR)/netlist.diff) -eq 2
+	grep -q "^> *\.GATE(1'b1)" $(ECO2_CLOCK_NETLIST_BAD_DIR)/netlist.diff
+	@echo "$@: workload run on the netlist with the gate held open, log in $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log"
+	$(ECO2_NETLIST_SIMULATE) $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_NETLIST_BAD_DIR)/xcor.v $(ECO2_BENCH_FILES) $(ECO2_CLOCK_RULE) \
+	  +test=workload +clock_rule > $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log 2>&1 || true
+	if grep -qx 'BENCH PASS' $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log || ! grep -qx 'BENCH FAIL' $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log; then \
+	  tail -n 40 $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log; echo "$@: the bench did not fail the netlist with the gate held open"; exit 1; \
+	fi
+	grep '^ERROR.*clock rule\|^clock rule: .* failed' $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log
+	grep -q '^ERROR at [0-9.]* ns: clock rule: $(ECO2_CLOCK_NETLIST_BAD_PIN) rose in a cycle that neither selects its port nor follows one that does' \
+	  $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log
+	test "$$(grep '^clock rule: .* failed in' $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log | cut -d ' ' -f 3)" = "$(ECO2_CLOCK_NETLIST_BAD_PIN)"
+	if grep '^ERROR' $(ECO2_CLOCK_NETLIST_BAD_DIR)/run.log | grep -v 'clock rule: $(ECO2_CLOCK_NETLIST_BAD_PIN) '; then \
+	  echo "$@: the gate held open failed more than the clock rule at its pin"; exit 1; \
+	fi
+	@echo "$@: the clock rule failed $(ECO2_CLOCK_NETLIST_BAD_PIN) alone, as it should"
+
+eco2-checks: eco2-clock-rule-netlist eco2-clock-rule-netlist-bad
+
 # Speckle run over seeds 1 to 20 on release 1.2
 # A seed that misses fails the target, as for release 1.1.
 ECO2_SPECKLE_DIR := $(ECO2_CHECKS_DIR)/speckle_seeds
