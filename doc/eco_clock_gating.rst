@@ -393,6 +393,45 @@ insertion limit and by sign-off's setup and hold checks. Each pin now sees a
 transition of 0.14 to 0.18 ns at ss from its gate, where the ``clkbuf_8`` gave
 below 0.1 ns.
 
+Measured arrivals
+~~~~~~~~~~~~~~~~~
+
+The clock check of the 1.2 layout (``make eco2-clock-check``, run r14)
+measured 5,520 flops outside the schedule, the eight select registers of the
+write clocks among them. ``doc/skew_schedule_1_2.csv`` is the schedule that it
+held the layout to (its groups REF_SELECT and GS_SELECT list the
+``select1_q`` registers of the REF and GS banks), and
+``doc/clock_arrivals_1_2.csv`` holds every figure of the check by scene, as
+``doc/clock_arrivals.csv`` does for release 1.0.
+
+=================================== =========== ===========
+figure                              ss          ff
+=================================== =========== ===========
+largest insertion delay, ns         3.965       1.611
+mean flop arrival, ns               3.745       1.472
+earliest and latest flop, ns        3.362-3.965 1.219-1.611
+flop skew, ns                       0.602       0.392
+hold cells, share of cell area      0.26%       0.26%
+=================================== =========== ===========
+
+Each scheduled pin, with its arrival, its target (mean flop arrival less the
+offset, scaled at ff) and its miss (positive where it arrives earlier than
+scheduled). The select register of each read clock arrives within 1 ps of its
+pin and is held to the same target:
+
+=================== ===== ============= ============= ============= =============
+pin                 group arrival at ss target at ss  miss at ss    miss at ff
+=================== ===== ============= ============= ============= =============
+REF0 ``clk1``       REF   3.218         3.195         -0.023        -0.037
+REF1 ``clk1``       REF   3.208         3.195         -0.013        +0.019
+REF2 ``clk1``       REF   3.246         3.195         -0.051        +0.040
+REF3 ``clk1``       REF   3.220         3.195         -0.025        -0.037
+REF4 ``clk1``       REF   3.164         3.195         +0.031        +0.034
+REF5 ``clk1``       REF   3.249         3.195         -0.054        +0.054
+GS_EVEN ``clk1``    GS    3.390         3.295         -0.095        +0.077
+GS_ODD ``clk1``     GS    3.350         3.295         -0.055        +0.092
+=================== ===== ============= ============= ============= =============
+
 The delay pads of each SRAM branch in the routed layout of 1.1, between its
 tap and its ``clkbuf_16``:
 

@@ -28,6 +28,10 @@ r10I  97f39c5  ECO          +0.236 (router)    0        +0.048 0        0      4
 r11   97f39c5  sign-off     +0.472             0        +0.051 0        0      1.1 ECO, 45,152 placed cells, PASS
 r12A  3460992  sign-off     +0.472             0        +0.051 0        0      clean make signoff, both PASS, no lock
 r12B  3460992  sign-off     +0.472             0        +0.051 0        0      clean make signoff, 29 and 30 passed, PASS
+r13A  1681baf  sign-off     +0.472             0        +0.051 0        0      1.2 gates alone, 75.10 mW, frozen and record fail
+r13B  fde6f48  sign-off     +0.472             0        +0.051 0        0      1.2 closing pulse, 75.74 mW, frozen and record fail
+r14A  5de2090  sign-off     +0.472             0        +0.051 0        0      clean make signoff, three PASS, 45,198 cells
+r14B  e0ff013  sign-off     +0.472             0        +0.051 0        0      clean make signoff, three PASS, 75.74 mW
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -48,3 +52,10 @@ rows time the ECO layout; r10A and r10C stopped before detailed routing.
 ``r12_release_1_1_clean.rst``: one ``make signoff`` on clean checkouts of
 3460992, which rebuilt 1.0, the ECO and both sign-offs in one command;
 r12A had no locked limits beside its checkout, r12B had them.
+
+Release 1.2: ``r13_eco2_layout.rst`` (the ECO's layouts in the working
+tree, A with the gates alone and B with the closing pulse, each with a whole
+sign-off without ``--record``) and ``r14_release_1_2.rst`` (one ``make
+signoff`` on clean checkouts of 5de2090 and e0ff013, SIGNOFF PASS for
+``xcor``, ``xcor_eco1`` and ``xcor_eco2``). Their WNS is sign-off's at ss in
+``func``.

@@ -27,3 +27,17 @@ xcor_eco1,setup_slack_ns,0.472021
 xcor_eco1,synth_cells,29747
 xcor_eco1,timed_endpoints,24640
 xcor_eco1,wire_length_um,2.27605e+06
+xcor_eco2,bench_samples_per_cycle,2
+xcor_eco2,cell_area_um2,435455
+xcor_eco2,core_area_um2,5.52651e+06
+xcor_eco2,die_area_um2,5.62936e+06
+xcor_eco2,excepted_endpoints,1224
+xcor_eco2,exceptions,17
+xcor_eco2,hold_slack_ns,0.050794
+xcor_eco2,max_delays_ns,12.5
+xcor_eco2,period_ns,12.5
+xcor_eco2,power_mw,75.7437
+xcor_eco2,setup_slack_ns,0.472022
+xcor_eco2,synth_cells,29207
+xcor_eco2,timed_endpoints,24704
+xcor_eco2,wire_length_um,2.27749e+06
