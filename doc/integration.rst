@@ -85,7 +85,7 @@ item                      ``clk_smp``                  ``clk_host``
 frequency in operation    80 MHz (12.5 ns), the ADC    50 MHz (20 ns), asynchronous
                           sample clock divided by two  to ``clk_smp``
                           or its phase
-frequency in scan shift   25 MHz tester clock          25 MHz tester clock
+frequency in scan test    25 MHz tester clock          25 MHz tester clock
 setup uncertainty         0.375 ns                     0.6 ns
 hold uncertainty          0.05 ns                      0.05 ns
 source latency in the SDC none                         none
@@ -125,12 +125,14 @@ ports                                        clock        input, max / min (ns) 
 ``host_in_ready``                            ``clk_host``                       9.0 / 0.0
 ``scan_in[6:0]``, ``scan_out[6:0]``          ``clk_smp``  10.0 / 0.0            10.0 / 0.0
 ``scan_in[7]``, ``scan_out[7]``              ``clk_host`` 10.0 / 0.0            10.0 / 0.0
+``rst_smp_n``, ``rst_host_n``                both         10.0 / 0.0 in capture
 ============================================ ============ ===================== ======================
 
-The budgets are the same in both modes, apart from ``scan_in``, which is not
-timed in operation. Every port is timed with a ``sky130_fd_sc_hd__buf_2``
-driver and a 20 fF load. ``test_mode`` and ``scan_en`` are constants in each
-mode (see `Scan test`_), and the reset pins are covered below.
+The budgets are the same in every mode, apart from ``scan_in``, which is
+timed in scan shift only, and the reset pins, which have a budget in scan
+capture only. Every port is timed with a ``sky130_fd_sc_hd__buf_2`` driver and
+a 20 fF load. ``test_mode`` and ``scan_en`` are constants in each mode (see
+`Scan test`_), and the reset pins are covered below.
 
 Resets
 ------
@@ -141,55 +143,97 @@ asynchronously, and the release passes a two-flop synchronizer on that
 domain's clock, so you may release either pin at any time and each one alone.
 Hold each pin low for at least 100 ns with both clocks running (eight
 ``clk_smp`` and five ``clk_host`` cycles). That length covers the other
-domain's synchronizer and the clearing of the FIFO pointers. The
+domain's synchronizer and the clearing of the FIFO pointers. Assert both pins
+after power-up and after every scan test session, before operation. From
+release 1.3 the reset also closes every SRAM row: each SRAM clock pin pulses
+at every ``clk_smp`` edge in reset, with its chip select high. The SRAMs then
+draw about 35 mW of clock power (typical view) for as long as ``rst_smp_n``
+is held low with ``clk_smp`` running, so stop ``clk_smp`` during a long
+reset. That costs nothing, since the two edges after the release still find
+the core in reset and pulse every pin. The
 *Oswestry-XCOR interface specification* (Resets) gives what each reset does,
 and the *Oswestry-XCOR specification* (Start-up) gives the 400 ``clk_smp``
 cycles after the release before a trigger is accepted.
 
-Inside the block, every path from a reset pin is bounded to 12.5 ns with no
-hold check, because the pins may change at any time. In scan shift the pins
-reach the flops directly, so hold both high while you shift.
+In operation and in scan shift, every path from a reset pin is bounded to
+12.5 ns with no hold check, because the pins may change at any time. In scan
+shift the pins reach the flops directly, so hold both high while you shift.
+
+In scan capture the pins also reach the flops directly, and the tester drives
+them like any other input. Each pin is then a clocked input with the budget in
+the table above, counted from the mean arrival of both clocks, because each pin
+clears its own domain and feeds the synchronizer of the other. The block is
+timed for recovery and removal at every flop that a pin clears, for setup and
+hold at the other domain's synchronizer, and from release 1.3 for setup and
+hold at the enables of the SRAM clock gates, which take the ``clk_smp`` domain's
+reset. A path that a pin's delay against one clock opens to the registers of
+the other clock is bounded to 40 ns, one tester period, since the same path is
+timed against its own clock as well.
 
 Scan test
 ---------
 
 The block has 8 scan chains, stitched by location after placement, with every
-flop of the block in one of them (5,097 in all). Chain ``k`` starts at
-``scan_in[k]`` and ends at ``scan_out[k]``, and the two pins sit side by side
-on the south edge below one of the five gaps beside and between the south
-SRAMs. The lengths
-are those of the final netlist, and ``scan_chains.txt`` among the hand-off
-views gives the order of each chain.
+flop of the block in one of them: 5,693 in release 1.3, with the 16 select
+registers of the SRAM clock gates, which release 1.2 left out (5,097 in
+release 1.0). Chain ``k`` starts at ``scan_in[k]`` and ends at
+``scan_out[k]``, and the two pins sit side by side on the south edge below
+one of the five gaps beside and between the south SRAMs. The lengths are
+those of the final netlist of release 1.3, and ``scan_chains.txt`` among the
+hand-off views of each release gives the order of each chain. A shift of the
+longest chain takes 793 cycles.
 
 ===== ============ ===== ========================
 chain clock        flops pins, x on south edge (um)
 ===== ============ ===== ========================
-0     ``clk_smp``  705   27.14, 32.66
-1     ``clk_smp``  704   38.18, 43.70
-2     ``clk_smp``  705   760.38, 765.90
-3     ``clk_smp``  704   771.42, 776.94
-4     ``clk_smp``  705   1504.66, 1510.18
-5     ``clk_smp``  704   2226.86, 2232.38
-6     ``clk_smp``  705   2237.90, 2243.42
+0     ``clk_smp``  793   27.14, 32.66
+1     ``clk_smp``  788   38.18, 43.70
+2     ``clk_smp``  792   760.38, 765.90
+3     ``clk_smp``  787   771.42, 776.94
+4     ``clk_smp``  787   1504.66, 1510.18
+5     ``clk_smp``  791   2226.86, 2232.38
+6     ``clk_smp``  790   2237.90, 2243.42
 7     ``clk_host`` 165   2965.62, 2971.14
 ===== ============ ===== ========================
 
-========== ============= =========== ====================== ============ ==============
-mode       ``test_mode`` ``scan_en`` clock pins             reset pins   ``scan_in``
-========== ============= =========== ====================== ============ ==============
-operation  0             0           80 and 50 MHz          as above     held constant
-scan shift 1             1           25 MHz tester clock    held high    tester data
-========== ============= =========== ====================== ============ ==============
+============ ============= =========== ====================== ============ ==============
+mode         ``test_mode`` ``scan_en`` clock pins             reset pins   ``scan_in``
+============ ============= =========== ====================== ============ ==============
+operation    0             0           80 and 50 MHz          as above     held constant
+scan shift   1             1           25 MHz tester clock    held high    tester data
+scan capture 1             0           25 MHz tester clock,   tester data  held constant
+                                       one pin at a time
+============ ============= =========== ====================== ============ ==============
 
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate. ``test_mode`` takes both reset pins around their synchronizers. Each
 chain ends on a ``sky130_fd_sc_hd__and2_2`` with ``scan_en``, so
-``scan_out[k]`` stays 0 in operation and you may share its pad. In operation,
-tie ``scan_in`` low or hold it at another constant, because it is not timed
-then. The two clock pins may take the tester clock by separate routes,
-since the shift SDC treats the two clocks as unrelated and bounds the paths
-between them to 12.5 ns. Capture cycles (``test_mode`` 1, ``scan_en`` 0) are
-constrained by neither SDC.
+``scan_out[k]`` stays 0 in operation and in capture, and you may share its
+pad. In operation, tie ``scan_in`` low or hold it at another constant, because
+it is not timed then. The two clock pins may take the tester clock by separate
+routes, since the shift SDC treats the two clocks as unrelated and bounds the
+paths between them to 12.5 ns.
+
+In scan capture (``test_mode`` 1, ``scan_en`` 0) every flop loads its
+functional input and every clock gate follows its enable. Pulse one clock pin
+at a time, each by its own route, and start each pulse at least 40 ns after
+the other pin's last pulse has ended. The capture SDC times every path within
+a domain at the 40 ns tester period, with the port budgets of operation and
+the reset budgets above. It treats the two clocks as unrelated and bounds the
+paths between them to 12.5 ns with no hold check, as in operation, so no path
+between the domains may be launched and captured by one pulse. Hold
+``scan_in`` at a constant, because it is not timed in capture either.
+
+``scan_en`` is a constant in both test SDCs, so its change between shift and
+capture is timed in neither. Change it only between clock pulses, at least one
+tester period (40 ns) before the next pulse. From release 1.3 ``scan_en`` also
+opens the SRAM clock gates, so every shift cycle and every capture cycle can
+read or write the SRAMs at whatever address the shifted state holds. Treat
+every SRAM output as unknown in your patterns: in capture the next-window
+registers and the gate-state registers load SRAM read data. End a scan session
+with both reset pins low, lower ``test_mode`` while they are low, and release
+them at least 100 ns later, which clears the core and closes every SRAM row
+before operation.
 
 Supplies and IR drop
 --------------------
@@ -239,7 +283,7 @@ SRAM timing view
 
 The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at tt
 (1.80 V, 25 C). The flow, the sign-off and the hand-off views use it at every
-corner, and both SDCs derate its cell delays by 10% (0.90 early, 1.10 late)
+corner, and every SDC derates its cell delays by 10% (0.90 early, 1.10 late)
 beside the 5% derates on every other cell and net. The flow reads a copy of
 that view without its 0.04 ns transition limit on the address and mask pins,
 which no cell meets at ss, and the SDCs hold every pin of the block to 0.5 ns
@@ -256,17 +300,19 @@ block's Liberty views do not rest on the SRAM view.
 Constraints and hand-off views
 ------------------------------
 
-============================== ========= ============================ ======================
-file                           mode      ``test_mode``, ``scan_en``   clocks
-============================== ========= ============================ ======================
-``constraints/xcor_func.sdc``  ``func``  0, 0 (operation)             12.5 ns and 20 ns
-``constraints/xcor_shift.sdc`` ``shift`` 1, 1 (scan shift)            40 ns on both
-============================== ========= ============================ ======================
+================================ =========== ========================== =====================
+file                             mode        ``test_mode``, ``scan_en`` clocks
+================================ =========== ========================== =====================
+``constraints/xcor_func.sdc``    ``func``    0, 0 (operation)           12.5 ns and 20 ns
+``constraints/xcor_shift.sdc``   ``shift``   1, 1 (scan shift)          40 ns on both
+``constraints/xcor_capture.sdc`` ``capture`` 1, 0 (scan capture)        40 ns on both, pulsed
+                                                                        one at a time
+================================ =========== ========================== =====================
 
-These are the sources, which the flow and the sign-off read. Both SDCs source
-``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival``, and propagate the
-clocks only when the Tcl variable ``clock_tree_built`` is 1, so they serve
-every stage of the flow. To time the block alone, use the hand-off copies
+These are the sources, which the flow and the sign-off read. Each of them
+sources ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival``, and
+propagates the clocks only when the Tcl variable ``clock_tree_built`` is 1, so
+they serve every stage of the flow. To time the block alone, use the hand-off copies
 instead, which need neither (see `Hand-off constraints`_).
 
 ``make handoff`` writes the views from the final layout into
@@ -285,6 +331,8 @@ file                         content
 ``xcor_CORNER.spef``         parasitics of the corner
 ``xcor_func.sdc``            constraints of mode ``func``, standalone
 ``xcor_shift.sdc``           constraints of mode ``shift``, standalone
+``xcor_capture.sdc``         constraints of mode ``capture``, standalone, from
+                             release 1.3
 ============================ ======================================================
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, and the
@@ -295,21 +343,22 @@ because with several corners loaded every view would take the slow
 corner's clock-to-output delays. The Liberty views are written from the
 ``func`` SDC without its driving cells, which the model would otherwise count
 into every arc from a clock port. They model operation only, so time scan
-shift with the netlist, the SPEF and ``xcor_shift.sdc``. The read-back
-(``scripts/check_handoff.tcl``) checks the abstract's outline, pins, supply
-straps and obstructions, each view's ports and interface arcs, the SPEF's
-annotation, and that each faster corner's clock-to-output delays lie below
-those of the slower one. The constraints have a read-back of their own,
+shift and capture with the netlist, the SPEF and ``xcor_shift.sdc`` or
+``xcor_capture.sdc``. The read-back (``scripts/check_handoff.tcl``) checks the
+abstract's outline, pins, supply straps and obstructions, each view's ports
+and interface arcs, the SPEF's annotation, and that each faster corner's
+clock-to-output delays lie below those of the slower one. The constraints have a read-back of their own,
 described below.
 
 Hand-off constraints
 --------------------
 
-``xcor_func.sdc`` and ``xcor_shift.sdc`` hold the constraints of the two modes
-on the routed block. ``scripts/standalone_sdc.tcl`` writes each one from its
-source in ``constraints/``, and the first lines of the file say so. The
-commands are those of the source, in the same order and with the same
-comments, with three changes:
+Each standalone SDC holds the constraints of one mode on the routed block.
+Releases 1.0 to 1.2 hand off ``xcor_func.sdc`` and ``xcor_shift.sdc``, and
+release 1.3 adds ``xcor_capture.sdc``. ``scripts/standalone_sdc.tcl`` writes
+each one from its source in ``constraints/``, and the first lines of the file
+say so. The commands are those of the source, in the same order and with the
+same comments, with three changes:
 
 - ``set_propagated_clock [all_clocks]`` is stated plainly.
 - Every port budget names its clock and its reference pin, for example

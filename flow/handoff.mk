@@ -4,15 +4,29 @@
 # Another layout gets the same targets from its own folder pair on a second make call, such as
 #   make handoff HANDOFF_FINAL_DIR=build/eco1/final HANDOFF_DIR=build/eco1/handoff \
 #     HANDOFF_CHAINS=build/eco1/final/scan_chains.txt HANDOFF_SIGNOFF_CONFIG=signoff/NAME.toml
-# or from a recipe line +$(call handoff_layout,FINAL,HANDOFF[,CHAINS[,CONFIG]]). The scan chain list
-# and the sign-off configuration default to those of release 1.0. Set HANDOFF_FINAL_DIR, not
-# FINAL_DIR, which also moves the finish stage and would let it write the release layout there.
+# or from a recipe line +$(call handoff_layout,FINAL,HANDOFF[,CHAINS[,CONFIG[,SDCS]]]). The scan chain
+# list, the sign-off configuration and the source SDCs of the modes default to those of release 1.0.
+# Set HANDOFF_FINAL_DIR, not FINAL_DIR, which also moves the finish stage and would let it write the
+# release layout there.
 HANDOFF_FINAL_DIR := $(FINAL_DIR)
 HANDOFF_DIR := build/handoff
 HANDOFF_CHAINS := $(PLACE_DIR)/scan_chains.txt
 HANDOFF_SIGNOFF_CONFIG = $(SIGNOFF_CONFIG)
 handoff_layout = $(MAKE) HANDOFF_FINAL_DIR=$(1) HANDOFF_DIR=$(2) $(if $(3),HANDOFF_CHAINS=$(3)) \
-  $(if $(4),HANDOFF_SIGNOFF_CONFIG=$(4)) handoff
+  $(if $(4),HANDOFF_SIGNOFF_CONFIG=$(4))$(if $(5), HANDOFF_MODE_SDCS="$(strip $(5))") handoff
+
+# Modes handed off
+# Each source SDC, named DESIGN_MODE.sdc, gives one mode and one standalone SDC of the same name.
+# Another release lists its own, such as HANDOFF_MODE_SDCS="constraints/xcor_func.sdc
+# constraints/xcor_shift.sdc constraints/xcor_capture.sdc".
+HANDOFF_MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_MODES := $(patsubst $(FLOW_DESIGN)_%.sdc,%,$(notdir $(HANDOFF_MODE_SDCS)))
+ifneq ($(filter-out $(FLOW_DESIGN)_%.sdc,$(notdir $(HANDOFF_MODE_SDCS))),)
+$(error HANDOFF_MODE_SDCS: name each source SDC $(FLOW_DESIGN)_MODE.sdc, not $(filter-out $(FLOW_DESIGN)_%.sdc,$(notdir $(HANDOFF_MODE_SDCS))))
+endif
+ifneq ($(words $(HANDOFF_MODES)),$(words $(sort $(HANDOFF_MODES))))
+$(error HANDOFF_MODE_SDCS names a mode twice: $(HANDOFF_MODE_SDCS))
+endif
 
 ifeq ($(origin FINAL_DIR),command line)
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
@@ -34,7 +48,7 @@ HANDOFF_RC_ff_n40C_1v95 := min
 
 HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN)_$(corner).spef)
-HANDOFF_SDCS := $(HANDOFF_DIR)/$(notdir $(FUNC_SDC)) $(HANDOFF_DIR)/$(notdir $(SHIFT_SDC))
+HANDOFF_SDCS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_MODE_SDCS)))
 HANDOFF_FILES := $(HANDOFF_DIR)/$(FLOW_DESIGN).gds $(HANDOFF_DIR)/$(FLOW_DESIGN).lef $(HANDOFF_DIR)/$(FLOW_DESIGN).v \
   $(HANDOFF_DIR)/$(FLOW_DESIGN)_power.v $(HANDOFF_DIR)/scan_chains.txt \
   $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
@@ -98,10 +112,11 @@ HANDOFF_SDC_INPUTS := $(HANDOFF_DIR)/$(FLOW_DESIGN).v $(HANDOFF_SPEFS) $(SRAM_FL
 HANDOFF_SDC_WRITE = set -o pipefail; env $(HANDOFF_SDC_ENV) SOURCE_SDC=$< OUTPUT_SDC=$@ \
   $(HANDOFF_OPENROAD) scripts/standalone_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/standalone_$(notdir $(basename $@)).log
 
-$(HANDOFF_DIR)/$(notdir $(FUNC_SDC)): $(FUNC_SDC) $(HANDOFF_SDC_INPUTS) | $(HANDOFF_WORK)
-	$(HANDOFF_SDC_WRITE)
-$(HANDOFF_DIR)/$(notdir $(SHIFT_SDC)): $(SHIFT_SDC) $(HANDOFF_SDC_INPUTS) | $(HANDOFF_WORK)
-	$(HANDOFF_SDC_WRITE)
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(notdir $(1)): $(1) $(HANDOFF_SDC_INPUTS) | $(HANDOFF_WORK)
+	$$(HANDOFF_SDC_WRITE)
+endef
+$(foreach source,$(HANDOFF_MODE_SDCS),$(eval $(call handoff_sdc_rule,$(source))))
 
 # Read the views back
 HANDOFF_CHECK_ENV = TECH_LEF=$(FLOW_TECH_LEF) ADDITIONAL_LIBS=$(SRAM_FLOW_LIB) \
@@ -129,7 +144,7 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_FILES) $(HANDOFF_FINAL_DIR)/$(FLOW_DESIGN).de
 # configuration that names another DEF.
 HANDOFF_SIGNOFF_REPORT := $(HANDOFF_WORK)/signoff/report.json
 
-$(HANDOFF_WORK)/signoff/report.json: $(HANDOFF_FINAL_DIR)/$(FLOW_DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_ANTENNA_LEF) \
+$(HANDOFF_WORK)/signoff/report.json: $(HANDOFF_FINAL_DIR)/$(FLOW_DESIGN).def $(HANDOFF_MODE_SDCS) $(SRAM_ANTENNA_LEF) \
   | $(HANDOFF_WORK)
 	$(SIGNOFF) run $(HANDOFF_SIGNOFF_CONFIG) -j $(HANDOFF_THREADS) --only timing --out $(@D)
 	test -s $@
@@ -140,7 +155,7 @@ $(HANDOFF_WORK)/signoff/report.json: $(HANDOFF_FINAL_DIR)/$(FLOW_DESIGN).def $(F
 HANDOFF_SDC_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_SDC_CHECK = $(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF_DIR) \
   --layout $(HANDOFF_FINAL_DIR)/$(FLOW_DESIGN).def --report $(HANDOFF_SIGNOFF_REPORT) \
-  --source $(FUNC_SDC) --source $(SHIFT_SDC) --lib-dir $(HANDOFF_LIB_DIR) --extra-lib $(SRAM_FLOW_LIB) \
+  $(addprefix --source ,$(HANDOFF_MODE_SDCS)) --lib-dir $(HANDOFF_LIB_DIR) --extra-lib $(SRAM_FLOW_LIB) \
   --sta $(STA) --threads $(HANDOFF_THREADS)
 HANDOFF_SDC_CHECK_INPUTS := $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(FLOW_DESIGN).v $(HANDOFF_SPEFS) $(HANDOFF_SIGNOFF_REPORT) \
   $(SRAM_FLOW_LIB) scripts/check_handoff_sdc.py scripts/read_handoff_sdc.tcl
@@ -149,7 +164,7 @@ handoff-sdc-check: $(HANDOFF_WORK)/sdc_checked
 
 $(HANDOFF_WORK)/sdc_checked: $(HANDOFF_SDC_CHECK_INPUTS)
 	rm -f $@
-	$(HANDOFF_SDC_CHECK) --modes func shift --corners $(HANDOFF_SDC_CHECK_CORNERS) \
+	$(HANDOFF_SDC_CHECK) --modes $(HANDOFF_MODES) --corners $(HANDOFF_SDC_CHECK_CORNERS) \
 	  --work $(HANDOFF_WORK)/sdc_readback --table $(HANDOFF_WORK)/sdc_readback.txt
 	touch $@
 

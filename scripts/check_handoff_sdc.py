@@ -110,7 +110,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--source", action="append", default=[])
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--extra-lib", action="append", default=[])
@@ -122,13 +122,26 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
+    # Take every source's mode unless the caller names some
+    named = {}
+    for source in args.source:
+        found = re.fullmatch(r"xcor_(\w+)\.sdc", os.path.basename(source))
+        if not found:
+            fail(f"source {source} is not named xcor_MODE.sdc")
+        if found.group(1) in named:
+            fail(f"sources {named[found.group(1)]} and {source} give the same mode")
+        named[found.group(1)] = source
+    args.modes = args.modes or list(named)
+    if not args.modes:
+        fail("no mode to read back: give --source for each")
+    report(f"modes {', '.join(args.modes)} at {', '.join(args.corners)}")
+
     figures = signoff_figures(args.report, args.layout, args.source)
     standing = True
     for mode in args.modes:
-        sources = [source for source in args.source if os.path.basename(source) == f"xcor_{mode}.sdc"]
-        if len(sources) != 1:
+        if mode not in named:
             fail(f"no source SDC for mode {mode} among {args.source}")
-        standing &= stand_alone(os.path.join(args.sdc_dir or args.handoff, f"xcor_{mode}.sdc"), sources[0])
+        standing &= stand_alone(os.path.join(args.sdc_dir or args.handoff, f"xcor_{mode}.sdc"), named[mode])
     rows = []
     for mode in args.modes:
         for corner in args.corners:
@@ -142,7 +155,8 @@ def main():
             report(f"{mode} at {corner}: setup {setup:.4f} ns, hold {hold:.4f} ns")
 
     # Print the table
-    header = f"{'mode':6} {'corner':13} {'setup':>9} {'sign-off':>9} {'diff ps':>8} {'hold':>9} {'sign-off':>9} {'diff ps':>8}"
+    width = max(6, *map(len, args.modes))
+    header = f"{'mode':{width}} {'corner':13} {'setup':>9} {'sign-off':>9} {'diff ps':>8} {'hold':>9} {'sign-off':>9} {'diff ps':>8}"
     lines = [header]
     missed = 0
     for mode, corner, setup, signoff_setup, hold, signoff_hold in rows:
@@ -150,7 +164,7 @@ def main():
         hold_diff = hold - signoff_hold
         off = abs(setup_diff) > TOLERANCE_NS or abs(hold_diff) > TOLERANCE_NS
         missed += off
-        lines.append(f"{mode:6} {corner:13} {setup:9.4f} {signoff_setup:9.4f} {setup_diff * 1000:8.1f} "
+        lines.append(f"{mode:{width}} {corner:13} {setup:9.4f} {signoff_setup:9.4f} {setup_diff * 1000:8.1f} "
                      f"{hold:9.4f} {signoff_hold:9.4f} {hold_diff * 1000:8.1f}{'  FAIL' if off else ''}")
     with open(args.table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
