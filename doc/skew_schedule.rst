@@ -142,6 +142,15 @@ the REF and GS groups need no latch. The latches of a run are listed in
 in this layout: the REF and GS sinks are SRAM clock pins, which are in no
 chain, and the window group is not scheduled, so the stage placed no latch.
 
+From release 1.3 the select registers of the SRAM clock gates are on the
+chains, and the eight of the read clocks belong to the groups ``REF_SELECT``
+and ``GS_SELECT`` with their pins' offsets. A link into such a register from
+a flop on the mean arrival only gains hold margin. A link out of it launches
+early by the offset, so the ECO stage of 1.3 repairs hold on those links with
+delay buffers in every mode and at both corners, and adds no lockup latch,
+which would hang one more load on the gated macro clock net (see *Release
+1.3: test closure*, section *Scan chains*).
+
 Measured arrivals
 -----------------
 

@@ -407,16 +407,39 @@ by the gate's output and loads the inverse of the chip select at each pulse.
 The gate's enable is ``~csb0 | select0_q`` for ``clk0`` and
 ``~csb1 | select1_q`` for ``clk1``.
 
-The rule holds in ``func`` and in ``shift``, in capture cycles and in reset,
-from the first ``clk_smp`` edge after power-up on. The one exception is that
-edge itself. A select register is unknown until then, so at the first edge a
-pin can pulse once with its chip select high. While the core is in reset every
-chip select is high, so a pin pulses only to close an access of the cycle
-before the reset, and then stays low. Unlike the core's clock gates, the SRAM
-clock gates have no test enable and are not opened in ``shift``. In scan
-shift a pin pulses where the shifted state drives its chip select low and in
-the cycle after, and the macros take the same accesses as in releases 1.0 and
-1.1. In releases 1.0 and 1.1 both pins take every ``clk_smp`` edge.
+In release 1.2 the rule holds in ``func`` and in ``shift``, in capture cycles
+and in reset, from the first ``clk_smp`` edge after power-up on. The one
+exception is that edge itself. A select register is unknown until then, so at
+the first edge a pin can pulse once with its chip select high. While the core
+is in reset every chip select is high, so a pin pulses only to close an access
+of the cycle before the reset, and then stays low. The SRAM clock gates of 1.2
+have no test enable and are not opened in ``shift``. In scan shift a pin
+pulses where the shifted state drives its chip select low and in the cycle
+after. In releases 1.0 and 1.1 both pins take every ``clk_smp`` edge.
+
+From release 1.3, the gate is a ``sky130_fd_sc_hd__sdlclkp_4`` whose test
+enable is ``scan_en``, the select registers are scan flops on the chains, and
+the enable also takes the core reset: ``~csb0 | select0_q | ~rst_n`` for
+``clk0`` and ``~csb1 | select1_q | ~rst_n`` for ``clk1``, where ``rst_n`` is
+the core reset behind its synchronizer (the reset pin itself while
+``test_mode`` is 1). In ``func`` and in capture cycles a pin therefore pulses
+exactly once in each cycle that selects its port, in each cycle right after
+one, and in each cycle that ends at an edge at which the core is in reset, and
+in no other cycle. Each pulse in reset meets the chip select high, so after
+any reset every row is closed and every select register holds 0, whatever
+state power-up, a random start or scan shift left. The exception of the first
+edge after power-up is gone, since the integration notes require the reset
+after power-up, and the synchronizer keeps the core in reset at the
+two edges after the release. Scan shift is the exception of 1.3. While
+``scan_en`` is 1 every pin pulses at every edge, and the macros take an
+access wherever the shifted state drives a chip select low. In the capture or
+operating cycles after shift, up to each port's first pulse, a pin follows
+its shifted select register: it pulses once in a cycle that neither selects
+the port nor follows a selecting cycle where that register holds 1, and where
+it holds 0 a row that the last shift edge opened stays open, and the other
+port may write into it, until the port's next pulse, at the latest the first
+edge of the next reset. The SRAM contents after scan are undefined, as
+before, and the block is reset after scan test.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -427,9 +450,16 @@ clocks are asynchronous and every crossing goes through ``xcor_sync``. In mode
 ``shift``, ``scan_en`` and ``test_mode`` are 1, the core's clock gates
 (``xcor_clock_gate``) are open, and the reset synchronizers pass the reset
 pins. The SRAM clock gates of release 1.2 are not opened in ``shift`` and
-keep the rule of `SRAM clock pins`_. There are 8 scan chains, 7 on
-``clk_smp`` and 1 on ``clk_host``, inserted after the floorplan and stitched
-by location after global placement.
+keep the rule of `SRAM clock pins`_; from release 1.3 they are opened too. In
+mode ``capture`` (from release 1.3), ``test_mode`` is 1 and ``scan_en`` is 0:
+every register loads its functional input, every clock gate follows its
+enable, and the reset synchronizers pass the reset pins, which the tester
+drives as inputs. A tester clock of 40 ns reaches both clock pins in
+``shift`` and ``capture``, and in capture it pulses one clock at a time.
+There are 8 scan chains, 7 on ``clk_smp`` and 1 on ``clk_host``, inserted
+after the floorplan and stitched by location after global placement. From
+release 1.3 every flop of the block is on a chain, the 16 select registers of
+the SRAM clock gates included.
 
 Floorplan
 ~~~~~~~~~
