@@ -71,6 +71,85 @@ text = declaration.sub(lambda match: f"  wire {match[1] or ''} scan_out;", text,
 open(sys.argv[2], "w").write(text)
 EOF
 
+# Merge copies of clock gates
+# Clock tree synthesis copies a gate into each further leaf of its registers, and eqcheck pairs no
+# register with a copy of a gate, so its proof ends without an answer. A copy with the gate's cell and
+# enables, clocked from the same root through buffers, is merged into the gate. The two latches agree
+# from the first low phase of the clock on.
+echo "eqcheck: merging copies of clock gates in the netlist copy"
+python3 - in/netlist.v <<'EOF_MERGE'
+import collections
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+instance = re.compile(r"^[ \t]*(sky130_fd_sc_hd__(\w+?)_\d+)[ \t]+(\\\S+|\S+)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
+pin = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)")
+buffers = {"buf", "clkbuf", "clkdlybuf4s15", "clkdlybuf4s18", "clkdlybuf4s25", "clkdlybuf4s50",
+           "dlygate4sd1", "dlygate4sd2", "dlygate4sd3", "dlymetal6s2s", "dlymetal6s4s", "dlymetal6s6s"}
+inverters = {"inv", "clkinv", "clkinvlp"}
+gate_cells = {"dlclkp", "sdlclkp"}
+
+# Trace clocks through buffers and inverters
+drivers = {}
+gates = []
+for match in instance.finditer(text):
+    function = match[2]
+    pins = dict(pin.findall(match[4]))
+    if function in buffers and "A" in pins and "X" in pins:
+        drivers[pins["X"]] = (pins["A"], 0)
+    elif function in inverters and "A" in pins and "Y" in pins:
+        drivers[pins["Y"]] = (pins["A"], 1)
+    elif function in gate_cells:
+        gates.append((match, pins))
+
+def root(net):
+    parity = 0
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        net, invert = drivers[net]
+        parity ^= invert
+    return net, parity
+
+# Group gates by cell, enables and clock root
+groups = collections.defaultdict(list)
+for match, pins in gates:
+    enables = tuple(sorted((name, net) for name, net in pins.items() if name not in ("CLK", "GCLK")))
+    groups[(match[1], enables, root(pins["CLK"]))].append((match, pins))
+
+# Keep the gate of the shortest name and drive the copies' loads from it
+merged = 0
+renames = {}
+for members in groups.values():
+    members.sort(key=lambda member: (len(member[0][3]), member[0][3]))
+    kept = members[0][1]["GCLK"]
+    for match, pins in members[1:]:
+        text = text.replace(match[0], "", 1)
+        renames[pins["GCLK"]] = kept
+        merged += 1
+for old, new in renames.items():
+    if old.startswith("\\"):
+        text = text.replace(old + " ", new + " ")
+    else:
+        text = re.sub(r"(?<![\w$\\])" + re.escape(old) + r"(?![\w$])", lambda _: new, text)
+
+# Drop wire declarations that the merge doubled
+lines = []
+declared = set()
+for line in text.split("\n"):
+    stripped = line.strip()
+    if stripped.startswith("wire ") and stripped.endswith(";"):
+        key = re.sub(r"\s", "", stripped)
+        if key in declared:
+            continue
+        declared.add(key)
+    lines.append(line)
+open(path, "w").write("\n".join(lines))
+print(f"eqcheck: {len(gates)} clock gates, {merged} copies merged")
+EOF_MERGE
+
 # Write the reference
 echo "eqcheck: writing the reference from ${#sources[@]} RTL files"
 $synth ref --top xcor --lib in/cells.lib --lib in/sram.lib --remove-port scan_out \

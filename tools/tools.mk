@@ -45,6 +45,10 @@ SIM_CELLS := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v $(PDK_ROOT)/sky130A/libs.
 # a select register of the release 1.2 SRAM clock gates, so its gated clock stays unknown.
 SIM_NETLIST_START := -initreg 1
 
+# Start the block's registers at random two-state values
+# The caller puts the seed in place of SEED. The testbench keeps its own start values.
+SIM_RANDOM_START := --two-state=random:SEED --two-state-module xcor
+
 sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	mkdir -p $(SIM_DIR)
 	$(DESIGN_FIELD) bench plusargs > $(SIM_DIR)/runs.txt
@@ -74,6 +78,12 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	SYNTH="$(SYNTH)" PNR="$(PNR)" EQUIV="$(EQUIV)" \
 	  tools/eqcheck.sh $(EQUIV_LAYOUT) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(SRAM_FLOW_LIB) $(RTL_FILES)
 	cp $(EQUIV_DIR)/report.json $@
+
+# Equivalence of another layout or netlist
+# Arguments: layout, work folder, synthesis stages, SRAM Liberty, RTL files. Exit 1 is a difference and
+# exit 2 no answer.
+EQUIV_CHECK = SYNTH="$(SYNTH)" PNR="$(PNR)" EQUIV="$(EQUIV)" tools/eqcheck.sh
+EQUIV_CHECK_INPUTS := tools/eqcheck.sh
 
 # Stage log check on a bad input
 # A constraint that matches nothing must fail the log check.
