@@ -38,6 +38,9 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco2/eco2.mk
 include eco2/checks.mk
+include eco3/eco3.mk
+include eco3/checks.mk
+include eco3/reset_seeds.mk
 
 # Sign-off runs
 SIGNOFF := signoff
@@ -59,7 +62,44 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 .PHONY: ci signoff
 ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs \
   eco-logarithm-check eco-logarithm-check-bad eco-signoff-function eco-mutant-proofs \
-  eco2-signoff-function eco2-clock-rule eco2-clock-rule-bad eco2-mutant-proofs
-signoff: synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad scan-shift scan-shift-bad xstate xstate-bad handoff handoff-check-bad handoff-sdc-bad signoff-full \
-  eco-mutant-proofs eco1-layout eco-checks eco-handoff eco-signoff-full \
-  eco2-mutant-proofs eco2-clock-rule eco2-clock-rule-bad eco2-layout eco2-checks eco2-handoff eco2-signoff-full
+  eco2-signoff-function eco2-clock-rule eco2-clock-rule-bad eco2-mutant-proofs \
+  eco3-signoff-function eco3-clock-rule eco3-clock-rule-bad eco3-mutant-proofs
+
+# Release pipeline
+# Each release is built and checked in turn, and its whole sign-off runs beside the build of the
+# next release. The sign-offs run one at a time, since each writes the run record, with one thread
+# fewer than the layout steps' eight, so that the two lanes together fit the machine's cores. Inside
+# each step the targets run in turn.
+RELEASE_1_0 := synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad \
+  scan-shift scan-shift-bad xstate xstate-bad
+RELEASE_1_1 := eco-mutant-proofs eco1-layout eco-checks
+RELEASE_1_2 := eco2-mutant-proofs eco2-clock-rule eco2-clock-rule-bad eco2-layout eco2-checks
+RELEASE_1_3 := eco3-mutant-proofs eco3-assertion-equivalence eco3-reset-seeds eco3-clock-rule eco3-clock-rule-bad \
+  eco3-layout eco3-checks
+RELEASE_HANDOFF := handoff handoff-check-bad handoff-sdc-bad
+PIPELINE_SIGNOFF_THREADS := 7
+
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-handoff
+.PHONY: release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3
+signoff:
+	$(MAKE) -j 2 release-signoff-1.3 release-handoff
+
+release-1.0:
+	$(MAKE) -j 1 $(RELEASE_1_0)
+release-1.1: release-1.0
+	$(MAKE) -j 1 $(RELEASE_1_1)
+release-1.2: release-1.1
+	$(MAKE) -j 1 $(RELEASE_1_2)
+release-1.3: release-1.2
+	$(MAKE) -j 1 $(RELEASE_1_3)
+release-handoff: release-1.3
+	$(MAKE) -j 1 $(RELEASE_HANDOFF)
+
+release-signoff-1.0: release-1.0
+	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) signoff-full
+release-signoff-1.1: release-1.1 release-signoff-1.0
+	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco-signoff-full
+release-signoff-1.2: release-1.2 release-signoff-1.1
+	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco2-signoff-full
+release-signoff-1.3: release-1.3 release-signoff-1.2
+	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco3-signoff-full

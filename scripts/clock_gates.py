@@ -33,7 +33,9 @@ def main():
         pins = {pin: name(net) for pin, net in PIN.findall(body)}
         if "Q" in pins and "CLK" in pins and "GATE" not in pins:
             registers[name(instance)] = (master, pins)
-        if master.startswith("sky130_fd_sc_hd__dlclkp_"):
+        if re.match(r"sky130_fd_sc_hd__s?dlclkp_", master):
+            if "SCE" in pins and pins["SCE"] != "scan_en":
+                sys.exit(f"clock_gates: {name(instance)} takes its test enable from {pins['SCE']}, not scan_en")
             gates[pins["GCLK"]] = (name(instance), master, pins)
         elif master == args.macro:
             macros[name(instance)] = pins
@@ -59,8 +61,10 @@ def main():
             if register_pins["CLK"] != net:
                 sys.exit(f"clock_gates: {register} is not clocked by the gate {gate}")
             rows.append((gate, master, macro, "clk" + port, "csb" + port, register, register_master))
-    if gates:
-        sys.exit("clock_gates: gates that drive no macro clock pin: " + " ".join(g[0] for g in gates.values()))
+    # The core's own gates have a test enable and clock registers, not macros
+    stray = [g[0] for g in gates.values() if g[1].startswith("sky130_fd_sc_hd__dlclkp_") or re.search(r"\.u_clk[01]_gate\.", g[0])]
+    if stray:
+        sys.exit("clock_gates: gates that drive no macro clock pin: " + " ".join(stray))
 
     # Write the table
     with open(args.output, "w") as out:

@@ -11,7 +11,37 @@ foreach lib [concat $::env(LIB_FILES) $::env(FAST_LIB_FILES) $::env(ADDITIONAL_L
 }
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
-source [file join $root flow timing.tcl]
+set modes {func shift}
+if {[info exists ::env(CAPTURE_SDC_FILE)]} {
+  # Read all three modes before any scene
+  # The timer files an SDC read after the scenes under the mode defined last, so the capture mode
+  # is read here with the other two, and the scenes follow.
+  set modes {func shift capture}
+  set libraries {}
+  foreach corner {ss ff} files [list [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)]] {
+    dict set libraries $corner [lmap file $files {
+      set found {}
+      foreach library [get_libs *] {
+        if {[file normalize [get_property $library filename]] eq [file normalize $file]} {
+          set found [get_name $library]
+        }
+      }
+      if {$found eq {}} {
+        error "enable paths: no library was read from $file"
+      }
+      set found
+    }]
+  }
+  foreach mode $modes file [list $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $::env(CAPTURE_SDC_FILE)] {
+    read_sdc -mode $mode $file
+  }
+  foreach mode $modes {
+    define_scene ss_$mode -mode $mode -liberty [dict get $libraries ss]
+    define_scene ff_$mode -mode $mode -liberty [dict get $libraries ff]
+  }
+} else {
+  source [file join $root flow timing.tcl]
+}
 
 # Read the gates
 # Each gate has two ends to time: its enable, and the data input of its select register.
@@ -25,14 +55,18 @@ if {[llength $ends] != 64} {
 }
 
 # Time each enable at its corner
-# Setup is timed at ss on max wires and hold at ff on min wires, in both modes, as sign-off
+# Only paths launched by registers are timed here. The reset term of release 1.3 also starts at the
+# reset pins in the test modes, whose budgets count from a reference pin that this session does not
+# place right at ff; sign-off times those paths.
+set launch [all_registers -clock_pins]
+# Setup is timed at ss on max wires and hold at ff on min wires, in every mode, as sign-off
 # extracts each corner on its own.
 set rows {}
 foreach corner {ss ff} side {max min} spef [list $::env(SPEF_SS) $::env(SPEF_FF)] {
   read_spef $spef
-  foreach mode {func shift} {
+  foreach mode $modes {
     foreach {end pin} $ends {
-      set path [lindex [find_timing_paths -scenes ${corner}_$mode -path_delay $side -to [get_pins $end]] 0]
+      set path [lindex [find_timing_paths -scenes ${corner}_$mode -path_delay $side -from $launch -to [get_pins $end]] 0]
       if {$path eq {}} {
         error "enable paths: no timed path to $end in ${corner}_$mode"
       }
