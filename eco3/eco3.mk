@@ -147,7 +147,8 @@ eco3-enable-paths: $(ECO3_FINAL_DIR)/enable_check.csv
 
 $(ECO3_FINAL_DIR)/enable_check.csv: $(ECO3_FINAL_DIR)/$(FLOW_DESIGN).def $(ECO3_GATES) scripts/enable_paths.tcl | eco3-clock-check
 	set -o pipefail; env $(CLOCK_CHECK_ENV) CAPTURE_SDC_FILE=$(CAPTURE_SDC) CHECK_DEF=$(ECO3_FINAL_DIR)/$(FLOW_DESIGN).def \
-	  CLOCK_GATES=$(ECO3_GATES) SPEF_SS=$(ECO3_FINAL_DIR)/clock_check_ss.spef SPEF_FF=$(ECO3_FINAL_DIR)/clock_check_ff.spef \
+	  CLOCK_GATES=$(ECO3_GATES) SCAN_CHAINS=$(ECO3_FINAL_DIR)/scan_chains.txt \
+	  SPEF_SS=$(ECO3_FINAL_DIR)/clock_check_ss.spef SPEF_FF=$(ECO3_FINAL_DIR)/clock_check_ff.spef \
 	  OUTPUT=$@.new $(OPENROAD) -no_init -exit scripts/enable_paths.tcl 2>&1 | tee $(ECO3_FINAL_DIR)/enable_check.log
 	mv $@.new $@
 
