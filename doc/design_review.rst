@@ -210,3 +210,159 @@ reference bank lands in the row of that bank's last window read. The closing
 pulse registers the deselect in the cycle after every access, so no port
 stops with a row open. The testbench checks the closing pulse, and the open
 row itself stays argued from the netlist.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (*Release 1.3: test closure*) was reviewed in the same
+way by a reviewer who had no part in it and got the requirements, the
+specification, the skew schedule and the plan, with the patches and the
+records of the development runs of the ECO (run r15). The reviewer worked
+through the first cycles after each reset from a random start, a reset in each
+cycle of the word transfer, capture with a reset pin asserted and the first
+capture after shift, a chain link from a select register into another offset
+group at ff, the gates in the last shift cycle and the first cycle after it,
+and the REF enable path at ss with the test enable. The review found T1 to
+T14; none is serious.
+
+==== ============================================ ======== ============================================ ==========================================
+id   failing case                                 severity fix, or the reason for none                  covered by
+==== ============================================ ======== ============================================ ==========================================
+T1   Setup of a REF read gate's enable at ss      minor    Fixed: the layout forms the enable as a      ``make eco3-enable-paths`` (REF ``clk1``
+     after the swap. The GATE setup of                     NAND3 of the chip select, the select         GATE at ss in all three modes, 1.106 ns,
+     ``sdlclkp_4`` is 0.43 to 0.49 ns against              register's inverted output (the register is  against 0.664 ns in 1.2); sign-off setup
+     0.27 to 0.31 ns for ``dlclkp_4``, and a               an ``sdfxbp_1``) and ``rst_n``, so the fall  of ``xcor_eco3``
+     falling enable takes about 1.1 ns through             passes one NMOS stack and no inverter. The
+     ``or3b_2`` against 0.69 ns through                    plan gives the figures. The reset term is
+     ``or2_2``. In run r15 the worst ss ``func``           far from critical: its release crosses 15
+     setup fell to -0.314 ns after the swap,               buffers of the reset tree to REF0, the
+     before repair. Repair sized the REF2 OR up            farthest gate, and keeps 4.26 ns at ss.
+     to ``or3b_4``. The routed path keeps 0.432
+     ns on the clock check's wires and 0.195 ns
+     on the ECO's own, 0.23 ns less than in 1.2
+     on each (0.664 and 0.422 ns), and is now the
+     worst setup path of the block. The plan
+     calls the OR3B a little slower and gives no
+     figure.
+T2   First cycles after ``rst_smp_n`` from a      none     None: every pin pulses at every edge up to   ``make eco3-clock-rule`` (2,536 reset
+     random start, alone and together with                 E0+1, the last edge with the core in reset,  cycles, 2,536 pulses in the resets run)
+     ``rst_host_n``: every pin in reset, the               and meets a chip select held high by cleared and ``eco3-no-reset-pulse``; ``make
+     select registers, and the first access (GS            registers. Every select register loads 0 and eco3-reset-seeds`` (seeds 1 to 50 pass);
+     ``clk0`` sweep, row 0 at E0+3).                       every row closes. No pin pulses at E0+2, and ``make eco3-xstate``
+                                                           the sweep pulses GS ``clk0`` from E0+3. A
+                                                           pin released with ``clk_smp`` stopped still
+                                                           leaves E0 and E0+1 in reset. ``rst_host_n``
+                                                           reaches no SRAM gate.
+T3   The plan says the three other latency        minor    The argument is corrected. Those two         ``make eco3-reset-seeds`` and
+     assertions of the estimator look back no              assertions are safe because their            ``eco3-reset-seeds-bad`` (seed 1 fails 1.2
+     more than three edges, and that both word             antecedents are valid bits that the reset    at ``xcor_estimator.sv`` line 385)
+     assertions of ``xcor`` require ``ready``.             clears and that rise only after a real
+     ``term_valid |-> $past(sum_valid, 9)`` looks          ``sum_valid``, so a history from before the
+     back nine edges, and ``word_valid |->                 reset is never read. The changed assertion
+     $past(..., 19)`` has no ``ready`` term.               itself is right.
+T4   The rule of 1.3 rests on a reset after       minor    The integration notes (Resets, Scan test)    run ``scan`` (resets in test mode,
+     power-up and after scan test, but neither             require both reset pins low after power-up   ``test_mode`` falls in reset, two checked
+     the interface specification nor the                   and at the end of every scan session, with   traces) in ``make eco3-clock-rule`` and
+     integration notes requires either. The                ``test_mode`` falling while they are low and ``eco3-clock-rule-netlist``; integration
+     interface asks for 100 ns of reset with the           the release at least 100 ns later, as in the notes
+     clocks running, not for a reset from                  bench's scan run. The specification's
+     power-up. A chip that leaves test mode                power-up sentence names the two synchronizer
+     without a reset starts operation with rows            edges after the release, which pulse every
+     that the last shift or capture edge opened,           pin even with ``clk_smp`` stopped during the
+     the G1 case.                                          reset.
+T5   ``rst_smp_n`` asserted in the low phase of   minor    The specification states the case. The short argued only; no simulation models the
+     ``clk_smp`` within a gate's setup time                pulse meets ``csb`` high at an idle port,    gate's setup window or the macro's pulse
+     before a rising edge. The plan says a reset           and the next edges in reset (at least nine   width, and the assertion through the
+     cuts no pulse short, which holds only for an          at the minimum length) register the deselect synchronizer's clear is not timed
+     assertion in the high phase. The ``~rst_n``           cleanly, so no row stays open. The SRAM
+     term rises, untimed, at the GATE of every             contents at a reset are not used: the sweep
+     idle gate, so a gate can give a late, narrow          rewrites every state word, and the first
+     pulse below the macro's 0.978 ns minimum              trace after a reset has no reference.
+     width. In 1.2 an idle gate stayed shut in
+     reset.
+T6   A reset in each cycle of a gate word's       none     None: 1.3 changes no register or path of the run ``resets`` (sample resets at 8 phases
+     transfer, from the estimator's result                 transfer and adds SRAM pulses in reset only. after a word's write, which meet every
+     through the strain FIFO write at t0+24 to             A write-back (t0+22) or refresh write (t0+23 cycle of the 3 gates in flight; host
+     the host side, from a random start.                   to t0+26) cut by the reset leaves nothing    resets swept over 116 ns) in ``make
+                                                           that is used, since the sweep rewrites the   eco3-reset-seeds``, seeds 1 to 50
+                                                           state and the first trace has no reference.
+                                                           The new assertion is disabled in reset and
+                                                           reads no history from before the release.
+T7   Capture with ``rst_smp_n`` or ``rst_host_n`` none     None: each pin is an input 0 to 10 ns after  sign-off ``capture`` mode of
+     low (``test_mode`` 1, pins around the                 the mean arrival of both clocks, so recovery ``xcor_eco3``; run r15: capture hold WNS
+     synchronizers), and the first capture after           and removal at every cleared flop, setup and 0.318 ns at ss and 0.048 ns at ff after
+     shift.                                                hold at the other domain's synchronizer and  the two ``dlygate4sd3_1``
+                                                           at every SRAM gate's GATE are timed. A pin
+                                                           that changes after an edge reaches each gate
+                                                           while its latch is closed. The removal miss
+                                                           at ``u_host_reset`` is padded. With
+                                                           ``rst_smp_n`` low every SRAM pin pulses and
+                                                           every select register captures 0, a known
+                                                           value.
+T8   ``scan_en`` is a case-analysis constant in   minor    The integration notes tell the tester to     none; listed as open
+     ``shift`` (1) and ``capture`` (0), so its             change ``scan_en`` only between pulses and
+     fall before the first capture edge and its            at least one tester period before the next
+     rise after the last are timed in no mode, at          pulse. No check of the project measures the
+     5,693 scan flops and 76 clock gates, the 16           ``scan_en`` tree against that window; the
+     SRAM gates among them. A fall inside an SRAM          README lists it as open.
+     gate's setup window before the capture edge
+     gives a narrow macro clock and an unknown
+     select register.
+T9   First capture edge after shift on a macro    minor    Harmless in test, where the contents are     run ``scan`` in ``make
+     whose read port opened row r at the last              undefined, and kept out of operation by the  eco3-clock-rule-netlist`` (14 first cycles
+     shift edge, whose shifted ``select1_q`` is            reset of T4. The exception is worded as the  after shift, 7 pulses); the open row is
+     0, and whose ``csb0`` is low with ``addr0``           capture or operating cycles after shift up   argued from the macro netlist, as in G1
+     = r: port 0 writes into the row that port 1           to each port's first pulse, and the plan
+     holds open (the G1 case), and the row stays           says that only the routed netlist's scan run
+     open until port 1 pulses. The specification           reaches it.
+     still says a pin pulses in every cycle after
+     a selecting one and in no other cycle in
+     capture, with ``shift`` as the one
+     exception. The RTL has no chains, so its
+     scan run shows no such cycle (16 first
+     cycles after shift, 0 pulses).
+T10  The plan says the macros' outputs are not    minor    The integration notes say that patterns must integration notes, Scan test
+     observed by the chains. In capture the                treat every macro output as unknown in
+     next-window slots load ``dout1`` through the          capture, and that shift and capture cycles
+     bank mux on ``window_write``, and                     write the macros.
+     ``state_even`` and ``state_odd`` load on
+     ``read_even_q`` and ``read_odd_q``, so a
+     capture can put read data of a macro that
+     shift has written at random into scan flops.
+T11  Chain links out of the eight select          minor    Hold buffers stand: a latch would load the   run r15: 12 hold cells, these links at
+     registers of the read clocks (0.55 and 0.45           gated macro clock net, and the buffered link 0.166 to 0.280 ns of hold at ff and 0.72
+     ns early at ss, about 0.25 ns at ff) into             is an ordinary path in all three modes. The  to 1.24 ns at ss (open extractor);
+     flops on the mean clock or on a write clock,          period argument is dropped, hold is stated   sign-off hold in all three modes; ``make
+     for example REF0 ``select1_q`` to                     at both corners, and the skew schedule's     eco3-clock-check``
+     ``u_fir.history[6][8]`` and REF5                      rule on scan across groups names the
+     ``select1_q`` to GS_ODD ``select0_q``. The            buffered links of REF and GS.
+     plan rejects a lockup latch by the 40 ns
+     shift period, which a hold check does not
+     depend on, names ff only, and leaves the
+     skew schedule saying that no chain crosses
+     offset groups.
+T12  ``rst_smp_n`` held low with ``clk_smp``      minor    The integration notes give the figure and    the plan's power estimate; not measured by
+     running for longer than a start-up, for               advise stopping ``clk_smp`` in a long reset, sign-off, whose workload has one short
+     example while the interrogator idles. Every           which costs nothing because E0 and E0+1      reset
+     SRAM pin then pulses at every edge: about 35          still pulse every pin. A reset term that
+     mW of macro internal power on the typical             pulses only at the last edges in reset, from
+     view, the level of 1.1 and ten times the              the synchronizer's two stages, would need
+     3.66 mW of the workload. The plan counts no           its own rule in test mode and is not taken;
+     power in reset because a reset lasts a few            the README lists the cost.
+     edges, which the interface does not limit.
+T13  The expected size gives up to 16 slew        minor    The plan derives the slew buffers (one to    ``changed_cells.txt`` of ``make
+     buffers and an ``or3b_2`` for each OR2. Run           three on each long link and branch, up to    eco3-layout``; ``make eco3-frozen-check``
+     r15 added 53 slew buffers, on the select              64) and the goals from them, says that
+     registers' chain links and on the new reset           repair may resize the changed cells, and the
+     and scan enable branches, and repair resized          record compares the result with them. The
+     the ORs (``or3b_4`` at REF2, ``or3b_1`` at            gate count is corrected.
+     REF0). The plan also counts 68 integrated
+     clock gates, where the 1.3 netlist has 76
+     (60 in the core and 16 at the SRAMs).
+T14  The integration notes, Scan test, still give minor    The chain table is updated from the chain    ``make eco3-check-floorplan``, ``make
+     5,097 scan flops and chains of 704 and 705            list of the 1.3 layout, and the hand-off     eco3-scan-shift``
+     flops. In 1.3 the block has 5,693 scan                ``scan_chains.txt`` of 1.3 is named.
+     flops, chains 0 to 6 hold 787 to 793 and
+     chain 7 holds 165, so a shift takes 793
+     cycles.
+==== ============================================ ======== ============================================ ==========================================

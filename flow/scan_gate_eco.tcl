@@ -394,7 +394,8 @@ global_route -start_incremental
 # Repair the new logic
 # Released cells and nets are held, so that repair can only size and buffer the new and changed
 # nets. The test controls are freed for the slew repair, since sign-off holds their nets to the
-# slew limit too. Hold is repaired in every mode, the new chain links included.
+# slew limit too. The slew margin leaves room for the antenna diodes that the long new nets take
+# later. Hold is repaired in every mode, the new chain links included.
 set setup_margin 0.2
 set hold_margin 0.1
 proc worst_of {side} {
@@ -438,7 +439,7 @@ foreach mode $modes {
   set_mode $mode
   unset_case_analysis $test_controls
 }
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 20
 read_modes
 if {[worst_of max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
