@@ -290,7 +290,8 @@ in place of the OR2, so that the enable's fall passes no PMOS stack (see
 `Clocking`_). The gates and registers keep their names and are placed again
 beside their old places, since the 1.2 layout has no room for the wider
 cells where they stand. The goals of ``signoff/xcor_eco3.toml`` were set from
-this before the ECO ran:
+this, with the slew buffers and diodes that the trial ECOs of run r15 showed,
+before the release run (r16):
 
 ========================================== =========== ===========
 change                                     expected    goal

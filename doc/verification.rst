@@ -496,3 +496,49 @@ release 1.2 sources and fails on a miss. ``make eco2-mutant-proofs`` runs the
 proofs of the six surviving mutants of release 1.1, both bad cases and the
 strain product step again on the release 1.2 copy, because release 1.2 leaves
 the same survivors.
+
+Release 1.3 checks
+------------------
+
+Release 1.3 adds the core reset and a test enable to each SRAM clock gate
+(*Release 1.3: test closure*). The checkers of ``tests/eco3/macro_clock_rule.sv``
+replace those of 1.2 in the 1.3 runs and judge every edge from the first on,
+with each value taken just before the edge:
+
+=================== ===================================================== ===============
+edge                definition                                            pulses
+=================== ===================================================== ===============
+shift               ``scan_en`` high                                      exactly one
+selecting           the port's chip select low                            exactly one
+closing             the edge before selected the port and was not a       exactly one
+                    shift edge
+reset               the core in reset (``rst_smp_n`` in test mode, else   exactly one
+                    up to the second edge that samples the pin high)
+first after shift   none of the above, after a shift edge                 none or one
+idle                every other edge                                      none
+=================== ===================================================== ===============
+
+The checkers follow the reset synchronizer themselves, since a netlist keeps
+no ``smp_rst_n`` net, and an edge whose reset state is unknown is a fault.
+Besides the faults of 1.2, a run fails with ``clock rule: PIN did not pulse in
+a scan shift cycle`` and ``clock rule: PIN did not pulse in a cycle in which
+the core is in reset``. The power-up exception of 1.2 no longer applies,
+since the first edge is a reset edge.
+
+The bench's scan run (``+test=scan``) runs two traces, shifts random
+``scan_in`` for 800 cycles with ``test_mode`` and ``scan_en`` high, takes two
+capture cycles, resets both domains in test mode, lowers ``test_mode`` in
+reset, releases it, and checks every word of two more traces. The bench list
+already holds sign-off's twelve runs, so ``make eco3-clock-rule`` and ``make
+eco3-clock-rule-netlist`` add the scan run to the list. ``make
+eco3-clock-rule-bad`` shows that the checkers fail a gate held open, a gate
+held shut, a gate without its closing pulse, a gate without its reset term
+(``no_reset_pulse``) and a gate without its test enable (``no_test_enable``),
+each at its own pin alone, and ``make eco3-clock-rule-netlist-bad`` a routed
+netlist with one gate held open and one without its test enable.
+
+``make eco3-reset-seeds`` runs the resets run from random two-state starts of
+``xcor`` at seeds 1 to 50, and fails on any seed that does not end in
+``BENCH PASS`` without an error. ``make eco2-reset-seeds`` lists the seeds
+that fail on 1.2, and ``make eco3-reset-seeds-bad`` shows that the script
+fails seed 1 of 1.2.

@@ -32,6 +32,9 @@ r13A  1681baf  sign-off     +0.472             0        +0.051 0        0      1
 r13B  fde6f48  sign-off     +0.472             0        +0.051 0        0      1.2 closing pulse, 75.74 mW, frozen and record fail
 r14A  5de2090  sign-off     +0.472             0        +0.051 0        0      clean make signoff, three PASS, 45,198 cells
 r14B  e0ff013  sign-off     +0.472             0        +0.051 0        0      clean make signoff, three PASS, 75.74 mW
+r15B  4836d41+ sign-off     +0.395             0        +0.051 0        0      1.3 OR3B trial, electrical fails
+r15D  4836d41+ sign-off     +0.472             0        +0.051 0        0      1.3 NAND3, 75.78 mW, antenna fails
+r16   0e2784d  sign-off     R16_WNS            0        R16_WHS 0        0      clean make signoff, four PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -59,3 +62,10 @@ sign-off without ``--record``) and ``r14_release_1_2.rst`` (one ``make
 signoff`` on clean checkouts of 5de2090 and e0ff013, SIGNOFF PASS for
 ``xcor``, ``xcor_eco1`` and ``xcor_eco2``). Their WNS is sign-off's at ss in
 ``func``.
+
+Release 1.3: ``r15_eco3_development.rst`` (the random-start failure, the
+seed runs, the capture mode on the 1.2 layout and the ECO trials in the
+working tree, with sign-off runs of trials B and D under their own
+``--out``) and ``r16_release_1_3.rst`` (one ``make signoff`` on a clean
+checkout of 0e2784d, SIGNOFF PASS for ``xcor``, ``xcor_eco1``, ``xcor_eco2``
+and ``xcor_eco3``). Their WNS is sign-off's at ss in ``func``.
