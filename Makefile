@@ -74,7 +74,8 @@ RELEASE_1_0 := synth equivalence mutant-proofs backend power-sources-check power
   scan-shift scan-shift-bad xstate xstate-bad
 RELEASE_1_1 := eco-mutant-proofs eco1-layout eco-checks
 RELEASE_1_2 := eco2-mutant-proofs eco2-clock-rule eco2-clock-rule-bad eco2-layout eco2-checks
-RELEASE_1_3 := eco3-mutant-proofs eco3-assertion-equivalence eco3-reset-seeds eco3-clock-rule eco3-clock-rule-bad \
+RELEASE_1_3 := eco3-mutant-proofs eco3-assertion-equivalence eco3-assertion-equivalence-bad eco3-reset-seeds \
+  eco3-reset-seeds-bad eco3-clock-rule eco3-clock-rule-bad \
   eco3-layout eco3-checks
 RELEASE_HANDOFF := handoff handoff-check-bad handoff-sdc-bad
 PIPELINE_SIGNOFF_THREADS := 7

@@ -162,3 +162,6 @@ eco3-clock-rule-netlist-bad: $(ECO3_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO3_
 	@test -s $(ECO3_CLOCK_NETLIST) || { echo "$@: no netlist $(ECO3_CLOCK_NETLIST), build the release 1.3 layout first"; exit 1; }
 	$(call eco3_clock_rule_netlist_bad,gate_held_open,u_refstore\.u_bank3\.u_clk1_gate\.u_cell,GATE,1'b1,+test=workload,u_refstore.u_bank3.u_macro/clk1,rose in a cycle that neither selects its port nor follows one that does,$@)
 	$(call eco3_clock_rule_netlist_bad,no_test_enable,u_refstore\.u_bank1\.u_clk1_gate\.u_cell,SCE,1'b0,+test=scan,u_refstore.u_bank1.u_macro/clk1,did not pulse in a scan shift cycle,$@)
+
+# The clock rule on the routed netlist belongs to the checks of the 1.3 layout
+eco3-checks: eco3-clock-rule-netlist eco3-clock-rule-netlist-bad
