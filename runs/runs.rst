@@ -34,7 +34,7 @@ r14A  5de2090  sign-off     +0.472             0        +0.051 0        0      c
 r14B  e0ff013  sign-off     +0.472             0        +0.051 0        0      clean make signoff, three PASS, 75.74 mW
 r15B  4836d41+ sign-off     +0.395             0        +0.051 0        0      1.3 OR3B trial, electrical fails
 r15D  4836d41+ sign-off     +0.472             0        +0.051 0        0      1.3 NAND3, 75.78 mW, antenna fails
-r16   0e2784d  sign-off     R16_WNS            0        R16_WHS 0        0      clean make signoff, four PASS
+r16   0e2784d  sign-off     +0.472             0        +0.051 0        0      clean make signoff, four PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,

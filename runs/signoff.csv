@@ -42,16 +42,16 @@ xcor_eco2,synth_cells,29207
 xcor_eco2,timed_endpoints,24704
 xcor_eco2,wire_length_um,2.27749e+06
 xcor_eco3,bench_samples_per_cycle,2
-xcor_eco3,cell_area_um2,436375
+xcor_eco3,cell_area_um2,436381
 xcor_eco3,core_area_um2,5.52651e+06
 xcor_eco3,die_area_um2,5.62936e+06
-xcor_eco3,excepted_endpoints,2858
+xcor_eco3,excepted_endpoints,2850
 xcor_eco3,exceptions,26
 xcor_eco3,hold_slack_ns,0.050797
 xcor_eco3,max_delays_ns,52.5
 xcor_eco3,period_ns,12.5
-xcor_eco3,power_mw,75.7799
+xcor_eco3,power_mw,75.7758
 xcor_eco3,setup_slack_ns,0.472021
 xcor_eco3,synth_cells,29009
-xcor_eco3,timed_endpoints,37110
-xcor_eco3,wire_length_um,2.3063e+06
+xcor_eco3,timed_endpoints,37106
+xcor_eco3,wire_length_um,2.30636e+06

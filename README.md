@@ -8,9 +8,39 @@ and streams one strain word per gate to the host on its own clock. It is one
 flat sky130hd block with eight sky130 SRAM macros, built for 12.5 ns at ss
 1.60 V 100 C, with a scheduled clock skew on the SRAM read clocks.
 
-![Routed layout of release 1.2](doc/images/layout_eco2.png)
+![Routed layout of release 1.3](doc/images/layout_eco3.png)
 
 ## Releases
+
+**Release 1.3** closes three gaps in how the block is tested
+(`doc/eco_test_closure.rst`). A resets run from a random start state failed
+the estimator's result latency assertion, whose nine-edge history read back
+into the reset; the assertion now leaves out histories that start in reset,
+the design was not at fault, and the resets run passes from random starts at
+seeds 1 to 50. A third mode, `capture` (`test_mode` 1, `scan_en` 0), times the
+capture cycles of scan test at the 40 ns tester clock: every functional path,
+the reset pins as inputs with recovery and removal, and the paths between the
+clocks. The 16 select registers of the SRAM clock gates are scan flops on the
+chains, each SRAM clock gate has a test enable, and the gate's enable also
+takes the core reset, so that every row closes and every select register
+clears in reset whatever power-up or scan left; every flop of the block is on
+a chain. It is an ECO on the routed database of release 1.2: the patches are
+in `eco3/`, applied after those of 1.2, the ECO is the stage `make
+eco3-layout`, and `signoff/xcor_eco3.toml` signs off its layout in the three
+modes with the same locked limits, a frozen table against the 1.2 layout and
+its own goals.
+
+**Release 1.3 is commit 0e2784d.** One `make signoff` on a clean
+checkout of that commit, with an empty `build/` folder, rebuilt releases 1.0,
+1.1 and 1.2, then the ECO of 1.3 on the 1.2 database, ran each release's
+checks and hand-off views, and ended in **SIGNOFF PASS** for `xcor`,
+`xcor_eco1`, `xcor_eco2` and `xcor_eco3`, with the project's checks passing on
+each layout (run r16, `runs/r16_release_1_3.rst`, which also compares 1.2 with
+1.3). Commit d4c71e7 adds to `make signoff` four checks that r16's run did not
+include (the clock rule on the routed 1.3 netlist and its bad case, and the
+bad cases of the seed script and of the assertion patch's proof); they ran
+right after in the same checkout and build folder and passed. `signoff/pending`
+is empty.
 
 **Release 1.2** gates the clocks of the eight SRAM macros to recover power
 (`doc/eco_clock_gating.rst`). Each of the 16 macro clock pins has a latch
@@ -24,13 +54,9 @@ those of 1.1, the ECO is the stage `make eco2-layout`, and
 `signoff/xcor_eco2.toml` signs off its layout with the same locked limits, a
 frozen table against the 1.1 layout and its own goals.
 
-**Release 1.2 is commit e0ff013.** One `make signoff` on a clean
-checkout of that commit, with an empty `build/` folder, rebuilt releases 1.0
-and 1.1, then the ECO of 1.2 on the 1.1 database, ran each release's checks
-and hand-off views, and ended in **SIGNOFF PASS** for `xcor`, `xcor_eco1` and
-`xcor_eco2`, with the project's checks passing on each layout (run r14B,
-`runs/r14_release_1_2.rst`, which also compares 1.1 with 1.2).
-`signoff/pending` is empty.
+**Release 1.2 is commit e0ff013** (run r14B, SIGNOFF PASS for `xcor`,
+`xcor_eco1` and `xcor_eco2`, `runs/r14_release_1_2.rst`, which also compares
+1.1 with 1.2). Run r16 signed it off again on the release 1.3 commit.
 
 **Release 1.1** keeps 12 fraction bits in the logarithm of the peak search,
 so that the R1 speckle check meets its allowance at every seed from 1 to 20
@@ -60,84 +86,107 @@ figures again.
 
 ## Targets and results
 
-Figures are from run r14B (release 1.2, the layout of `xcor_eco2`) unless a
-row says otherwise; release 1.1's are in `runs/r12_release_1_1_clean.rst` and
-release 1.0's in `runs/r08_release_run.rst`, and r14 compares 1.1 with 1.2.
-Timing and power that touch an SRAM rest on its typical-only view and are
-estimates.
+Figures are from run r16 (release 1.3, the layout of `xcor_eco3`) unless a
+row says otherwise; release 1.2's are in `runs/r14_release_1_2.rst`, 1.1's in
+`runs/r12_release_1_1_clean.rst` and 1.0's in `runs/r08_release_run.rst`, and
+r16 compares 1.2 with 1.3. Timing and power that touch an SRAM rest on its
+typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 12.5 ns (80 MHz) at ss 1.60 V 100 C, 5% OCV | setup slack +0.472 ns at ss (func), +6.227 ns (shift) | sign-off slack, r14B |
-| hold at ff 1.95 V -40 C, both modes | 0 ns with 0.05 ns uncertainty | +0.051 ns worst over all corners and modes | sign-off slack, r14B |
-| throughput | 2 samples per cycle | 2.0 | bench workload, r14B |
-| latency to the strain FIFO | constant, at most 31 cycles | 24 cycles exactly (RTL assertion); 382 to 399 ns at the host port | bench runs of 1.2, r14B |
+| clock | 12.5 ns (80 MHz) at ss 1.60 V 100 C, 5% OCV | setup slack +0.472 ns at ss (func), +4.211 ns (shift), +9.345 ns (capture) | sign-off slack, r16 |
+| hold at ff 1.95 V -40 C, every mode | 0 ns with 0.05 ns uncertainty | +0.051 ns worst over all corners and modes | sign-off slack, r16 |
+| capture cycles | timed at ss and ff | setup, hold, recovery and removal met; see `runs/r16_release_1_3.rst` | sign-off slack (mode `capture`), r16 |
+| throughput | 2 samples per cycle | 2.0 | bench workload, r16 |
+| latency to the strain FIFO | constant, at most 31 cycles | 24 cycles exactly (RTL assertion); 382 to 399 ns at the host port | bench runs, r16 |
+| resets from a random start | the specification's resets tested from a random start | seeds 1 to 50 pass on 1.3 (1.2: 14 of 50 fail the estimator's latency assertion) | `make eco3-reset-seeds`, `make eco2-reset-seeds`, r15 and r16 |
 | R1 speckle allowance | at least 100 words, at most 1 in 20 misled, every seed 1 to 20 | all 20 seeds pass, no misled word (1.0: 4 seeds miss) | `make eco2-speckle-seeds` (1.2, commit e0ff013), `make speckle-seeds` (1.1, commit 2ba350e) |
-| placed cells | about 37,000 | 45,198 (1.1: 45,152) | sign-off placement, r14B |
-| outline | about 1.5:1 at 46%, die at most 5,660,000 um2 | 3003.8 x 1874.1 um = 5,629,362 um2 (unchanged); utilization 50.0% | sign-off goals, r14B |
-| clk_smp insertion delay | at most 4.0 ns | 3.965 ns at ss, 1.611 ns at ff | clock check, r14B |
-| skew outside the schedule | at most 0.7 ns | 0.602 ns at ss, 0.392 ns at ff (5,520 flops) | clock check, r14B |
-| scheduled offsets | within 0.15 ns | REF 0.55 ns early, worst miss 0.054 ns; GS 0.45 ns early, worst miss 0.095 ns at ss, 0.092 ns at ff | clock check, r14B |
-| hold buffers | under 8% of cell area | 0.26% (257 cells) | clock check, r14B |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.307% (5.52 mV), fed at the 136 met5 strap ends of each rail | sign-off ir, r14B |
-| power | at most 80 mW on the workload (goal of 1.2) | 75.7 mW at tt (1.1: 107.5 mW) | sign-off power, r14B |
-| SRAM clock rule | a pin pulses in each cycle that selects its port and in the cycle after, never otherwise | kept at all 16 pins in every bench run, on the RTL and the routed netlist | `make eco2-clock-rule`, `make eco2-clock-rule-netlist`, r14B |
-| antenna, DRC, LVS | clean | clean | sign-off, r14B |
-| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 29 of 30, 15 of 20 | sign-off, r14B |
-| surviving mutants | | 1.2 and 1.1: the 6 survivors proved (k-induction), with the strain product step after the estimator; 1.0: 5 of 5 | `make eco2-mutant-proofs`, `make eco-mutant-proofs`, `make mutant-proofs` |
-| ECO size | goals of `signoff/xcor_eco2.toml` | 64 cells added (at most 128), 18 removed (75), 5 moved (75), 141 nets rerouted (417) | sign-off goals and frozen, r14B |
-| hand-off constraints | stand alone | read back at ss and ff in both modes, equal to sign-off's worst slacks to 0.0 ps on all three layouts | `make handoff`, r14B |
+| placed cells | about 37,000 | 45,305 (1.2: 45,198) | sign-off placement, r16 |
+| outline | about 1.5:1 at 46%, die at most 5,660,000 um2 | 3003.8 x 1874.1 um = 5,629,362 um2 (unchanged); utilization 50.0% | sign-off goals, r16 |
+| clk_smp insertion delay | at most 4.0 ns | 3.965 ns at ss, 1.612 ns at ff | clock check, r16 |
+| skew outside the schedule | at most 0.7 ns | 0.602 ns at ss, 0.392 ns at ff (5,520 flops) | clock check, r16 |
+| scheduled offsets | within 0.15 ns | REF 0.55 ns early, worst miss 0.054 ns at ss, 0.051 ns at ff; GS 0.45 ns early, worst miss 0.086 ns at ss, 0.095 ns at ff | clock check, r16 |
+| hold buffers | under 8% of cell area | 0.28% (268 cells) | clock check, r16 |
+| scan | every flop on a chain | 5,693 of 5,693 scan flops on 8 chains (787 to 793 flops on `clk_smp`, 165 on `clk_host`), each shifted through | `make eco3-check-floorplan`, `make eco3-scan-shift`, r16 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.307% (5.52 mV), fed at the 136 met5 strap ends of each rail | sign-off ir, r16 |
+| power | at most 80 mW on the workload (goal of 1.2 and 1.3) | 75.8 mW at tt (1.2: 75.7 mW; 1.1: 107.5 mW) | sign-off power, r16 |
+| SRAM clock rule | a pin pulses in each cycle that selects its port, in the cycle after and in reset, never otherwise; every edge in shift | kept at all 16 pins in every bench run and the scan run, on the RTL and the routed netlist | `make eco3-clock-rule`, `make eco3-clock-rule-netlist`, r16 |
+| antenna, DRC, LVS | clean | clean | sign-off, r16 |
+| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.5%; 29 of 30, 15 of 20 | sign-off, r16 |
+| surviving mutants | | 1.3, 1.2 and 1.1: the same 6 survivors proved (k-induction), with the strain product step after the estimator; 1.0: 5 of 5 | `make eco3-mutant-proofs`, `make eco2-mutant-proofs`, `make eco-mutant-proofs`, `make mutant-proofs` |
+| ECO size | goals of `signoff/xcor_eco3.toml` | 83 cells added (at most 128), 16 removed (64), 23 moved (64), 259 nets rerouted (432) | sign-off goals and frozen, r16 |
+| hand-off constraints | stand alone | read back at ss and ff in every mode, equal to sign-off's worst slacks to 0.0 ps on all four layouts | `make handoff`, r16 |
 
-Sign-off's own `clock_skew_ns` figure (0.76 ns) spans every clock sink, the
+Sign-off's own `clock_skew_ns` figure (0.77 ns) spans every clock sink, the
 early SRAM read clocks of the schedule included; the target applies to the
 flops outside the schedule, which the clock check measures.
 
 ## Status
 
-Signed off: release 1.0 (`xcor`, runs r08, r11, r12B and r14B), release 1.1
-(`xcor_eco1`, runs r11, r12B and r14B) and release 1.2 (`xcor_eco2`, run
-r14B), every sign-off check PASS or not applicable:
+Signed off: release 1.0 (`xcor`, runs r08, r11, r12B, r14B and r16), release
+1.1 (`xcor_eco1`, runs r11, r12B, r14B and r16), release 1.2 (`xcor_eco2`,
+runs r14B and r16) and release 1.3 (`xcor_eco3`, run r16), every sign-off check
+PASS or not applicable:
 
-- Function: lock, design, bench (11 runs each), coverage, mutants, gate-level
-  simulation, RTL match and equivalence.
-- Timing: slack in `func` and `shift` at ss, tt and ff, electrical limits,
-  clocks, crossings, constraints and exceptions.
+- Function: lock, design, bench (11 runs each up to 1.2, 12 in 1.3),
+  coverage, mutants, gate-level simulation, RTL match and equivalence.
+- Timing: slack in `func` and `shift` at ss, tt and ff, and in 1.3 in
+  `capture` too, electrical limits, clocks, crossings, constraints and
+  exceptions.
 - Layout: placement, macros, grid, routing, antenna, DRC, LVS, parasitics,
-  power, IR drop, goals, the record, and for 1.1 and 1.2 the frozen table
+  power, IR drop, goals, the record, and for 1.1 to 1.3 the frozen table
   against the layout before the ECO.
 
-The project's own checks pass on all three layouts, and each is seen to fail
+The project's own checks pass on all four layouts, and each is seen to fail
 on its bad-input case: floorplan and scan targets, clock targets (insertion,
 skew, offsets, hold-buffer share), scan shift through every chain, the
 four-state reset check, the feed points of the drop analysis, the frozen
 tables, the logarithm bound, the SRAM clock rule on the RTL and on the routed
-netlist, and the hand-off read-backs.
+netlist, the resets from random starts, the equivalence of the 1.3 assertion
+patch, and the hand-off read-backs. The enable path report of 1.3 also times
+the chain links of the select registers.
 
 Open and known weaknesses:
 
 - The SRAM clock rule is checked by the project's own checker, bound to the
-  macro in `make eco2-clock-rule` (RTL) and `make eco2-clock-rule-netlist`
-  (routed netlist, with every cell starting at 1, since from X the select
-  registers never load in the cell models). Sign-off's bench may not reach
-  inside the design, so its runs leave the checker out, and its mutant check
-  sets mutants of the gate enables aside as touching only idle macro pins.
+  macro in `make eco3-clock-rule` (RTL) and `make eco3-clock-rule-netlist`
+  (routed netlist, with every cell starting at 1), as for 1.2. Sign-off's
+  bench may not reach inside the design, so its runs leave the checker out,
+  and its mutant check sets mutants of the gate enables aside as touching only
+  idle macro pins. The bench's scan run, which shifts and captures, is not in
+  the bench list, which holds sign-off's most of twelve runs; the clock rule
+  runs add it. On the RTL, which has no chains, it does not reach the cycles
+  after shift that the rule excepts; only the routed netlist's run does.
+- The bench list has room for one resets run from a random start beside the
+  old one (seeds 1 and 17); seeds 1 to 50 run in `make eco3-reset-seeds`,
+  outside sign-off. Sign-off's bench runs in Verilator, which does not show
+  the 1.2 failure at any seed.
+- `scan_en` is a constant in both test modes, so its change between shift and
+  capture is timed in neither; the integration notes give the tester a rule
+  for it (review T8), and no check of the project measures it.
+- With `rst_smp_n` held low and `clk_smp` running, every SRAM pin pulses at
+  every edge: about 35 mW of macro clock power on the typical view (review
+  T12). The integration notes advise stopping `clk_smp` in a long reset.
+- A reset asserted just before a `clk_smp` rising edge can give an idle SRAM
+  gate one narrow pulse (review T5); it meets the chip select high and is
+  argued harmless, not simulated.
+- The cycles after shift may leave an SRAM row open until the port's next
+  pulse or the next reset (the rule's exception); the integration notes
+  require both resets after scan test.
 - The row that a stopped clock would leave open, which the closing pulse
   removes, is argued from the kit's transistor netlist of the macro; neither
   the SRAM's model nor its typical-only view shows it. The saving itself
   rests on that view, which charges every clock edge the same energy.
-- The 1.2 layout keeps the REF offset at 0.55 ns. Its gates' enables pass an
-  inverter and an OR2 after the bank decode, and keep 0.664 ns of setup at
-  ss, against 1.81 ns for the read; the even split of the skew schedule would
-  now put REF near zero offset, which would need new pads in six branches.
-- The 16 select registers of the SRAM gates are on no scan chain, and the
-  eight on read clocks are scheduled with their pins (REF_SELECT,
-  GS_SELECT). The SDCs set no clock slew limit, so the clock check's slew
-  item is not applicable; the gated pins see 0.14 to 0.18 ns at ss, under the
-  design-wide 0.5 ns that sign-off holds.
-- In one resets run with a random two-state start (seed 1) outside the bench
-  list, the estimator's latency assertion failed once, 118.75 ns into the
-  run, on the sources of 1.1 and 1.2 alike, while the bench passed. It is
-  not investigated.
+- The layouts keep the REF offset at 0.55 ns. In 1.3 its gates' enables (a
+  NAND3 after the chip select) keep 1.106 ns of setup at ss, against 1.81 ns
+  for the read; the even split of the skew schedule would put REF nearer zero
+  offset, which would need new pads in six branches.
+- The eight select registers on read clocks are scheduled with their pins
+  (REF_SELECT, GS_SELECT), and their chain links out of them are held by
+  hold buffers, worst 0.103 ns of hold at ff in shift. The SDCs set no clock
+  slew limit, so the clock check's slew item is not applicable; the gated
+  pins see 0.14 to 0.18 ns at ss, under the design-wide 0.5 ns that sign-off
+  holds.
 - The 1.1 ECO added 50 leaf drivers to the clock tree (`clock_eco1_leaf_*`) for
   the estimator's 580 more registers, so the tree is not kept cell for cell.
   The frozen table lists them, with the estimator and 1,538 released cells of
@@ -160,7 +209,6 @@ Open and known weaknesses:
 - Sign-off's RTL check compares some multiplier points of the lanes on
   random cycles, not by proof; the equivalence check of the placed netlist
   proves them.
-- Capture cycles (`test_mode` 1, `scan_en` 0) are constrained by neither SDC.
 - The clock check holds the ff offsets against the ss offsets scaled by the
   ratio of mean flop arrivals, a rule of the project's own.
 - Not checked here: density rules, the SRAM insides (the kit's black boxes),
@@ -177,26 +225,31 @@ release 1.1 the logarithm bound with its bad case, the sign-off's lock,
 design and bench checks of the patched copy and its mutant proofs, each with
 the proof of the strain product step, and for release 1.2 the lock, design
 and bench checks of its copy, the clock rule on its RTL with the three bad
-cases, and its mutant proofs. It took 580 s on a clean checkout of
-e0ff013 with an empty HOME.
+cases, and its mutant proofs, and for release 1.3 the same: the lock, design
+and bench checks of its copy, the clock rule on its RTL with the scan run and
+the five bad cases, and its mutant proofs. It took 780 s on a clean
+checkout of 0e2784d with an empty HOME, beside the release run.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (synthesis,
-floorplan, placement, clock tree, routing, ECO, finish), runs the project's
-own checks, writes the hand-off views (`make handoff`: GDS, LEF, Liberty for
-three corners, netlist with and without supplies, SPEF for each corner,
-standalone SDC for both modes, scan chain list) and runs the whole sign-off
-with `--record`; then it does the same for release 1.1: the ECO's mutant
-proofs, `make eco1-layout` on the routed 1.0 database, the checks on the ECO
-layout, its hand-off views in `build/eco1/handoff/`, and the sign-off of
-`signoff/xcor_eco1.toml`; and then for release 1.2: its mutant proofs and
-clock rule runs, `make eco2-layout` on the routed 1.1 database, the checks on
-its layout (those of 1.1, the enable paths, the arrivals at every SRAM pin
-and the clock rule on the routed netlist), its hand-off views in
-`build/eco2/handoff/`, and the sign-off of `signoff/xcor_eco2.toml`. It took
-120 minutes in run r14B (7,172 s; r14A on 5de2090, beside it, 7,000 s). Every stage writes under `build/` and is
-redone when the content of its inputs changes. `make speckle-seeds` runs the
-speckle check over seeds 1 to 20 on releases 1.0 and 1.1, and `make
-eco2-speckle-seeds` on release 1.2.
+floorplan, placement, clock tree, routing, ECO, finish) and runs the
+project's own checks and the whole sign-off with `--record`; then it does the
+same for release 1.1 (the ECO's mutant proofs, `make eco1-layout` on the
+routed 1.0 database and the checks on its layout), for release 1.2 (its
+mutant proofs and clock rule runs, `make eco2-layout` on the routed 1.1
+database and the checks on its layout, the enable paths, the arrivals at
+every SRAM pin and the clock rule on the routed netlist included) and for
+release 1.3 (its mutant proofs, the equivalence of its assertion patch, the
+resets from random starts at seeds 1 to 50, its clock rule runs,
+`make eco3-layout` on the routed 1.2 database and the checks on its layout),
+and writes the hand-off views of all four layouts (`make handoff`: GDS, LEF,
+Liberty for three corners, netlist with and without supplies, SPEF for each
+corner, standalone SDC for each mode, scan chain list) in `build/handoff/`
+and `build/eco1/handoff/` to `build/eco3/handoff/`. Each release's sign-off
+runs beside the next release's build, one sign-off at a time with 7 threads
+beside the layout's 8. It took 126 minutes in run r16 (7,537 s). Every stage writes
+under `build/` and is redone when the content of its inputs changes. `make
+speckle-seeds` runs the speckle check over seeds 1 to 20 on releases 1.0 and
+1.1, and `make eco2-speckle-seeds` on release 1.2.
 
 The project needs the installed sign-off command `signoff`, the sky130 kit in
 `$PDK_ROOT`, OpenROAD, KLayout, SymbiYosys with Yosys and Yices, and the
@@ -210,11 +263,12 @@ tool runs each step.
 | `tb/` | reference model and self-checking testbench of release 1.0 (frozen) |
 | `eco/` | release 1.1: RTL and bench patches, the design file of the patched copy, the logarithm tables and its make rules |
 | `eco2/` | release 1.2: RTL and bench patches applied after those of 1.1, the design file of its copy, and its make rules |
-| `tests/` | scan-shift and four-state benches, mutant proofs, the speckle seed script, and the bad-input cases of the project's checks |
-| `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages, the functional ECO of release 1.1 and the clock gate ECO of release 1.2 |
+| `eco3/` | release 1.3: the assertion, RTL and bench patches applied after those of 1.2, the design file of its copy, and its make rules |
+| `tests/` | scan-shift and four-state benches, mutant proofs, the speckle and reset seed scripts, the clock rule checkers of 1.2 and 1.3, and the bad-input cases of the project's checks |
+| `constraints/` | SDC for the modes `func`, `shift` and `capture` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages, the functional ECO of release 1.1, the clock gate ECO of release 1.2 and the test ECO of release 1.3 |
 | `scripts/` | the project's own checks, tables and pictures |
-| `signoff/` | sign-off configurations of the three releases, locked limits, supply feed points, the ECOs' frozen tables and the list of open items |
-| `doc/` | specification, interface specification, release 1.1 and 1.2 plans, integration notes, design review, skew schedule, verification |
+| `signoff/` | sign-off configurations of the four releases, locked limits, supply feed points, the ECOs' frozen tables and the list of open items |
+| `doc/` | specification, interface specification, release 1.1, 1.2 and 1.3 plans, integration notes, design review, skew schedule, verification |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the flow's tools |
