@@ -43,7 +43,12 @@ link_design xcor
 set_dont_touch [get_cells -hierarchical *u_cell]
 
 # Constraints
-read_sdc -read_dir /opt/signoff [file join $root constraints xcor_func.sdc]
+# A speed grade names its own functional constraints in SYNTH_SDC.
+set sdc [file join $root constraints xcor_func.sdc]
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc [file normalize $::env(SYNTH_SDC)]
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Margin
 # Derate late paths by 10% here, 5% more than in layout, to leave room for what placement and the tree lose.
