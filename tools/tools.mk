@@ -58,7 +58,8 @@ sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	  echo "sim: $$run, log in $$log"; \
 	  $(SIM) $(SIM_OPTIONS) --cache $(SIM_DIR)/cache --top $(BENCH_TOP) $(SIM_CELLS) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $$run \
 	    > $$log 2>&1; \
-	  { grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; } || { echo "sim: $$run failed"; failed=$$((failed + 1)); }; \
+	  { grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log && ! grep -q "^ERROR" $$log; } || \
+	    { echo "sim: $$run failed"; failed=$$((failed + 1)); }; \
 	done < $(SIM_DIR)/runs.txt; \
 	test $$failed -eq 0
 
