@@ -30,7 +30,8 @@ eco2-clock-rule: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOCK_RULE)
 	  $(ECO2_SIMULATE) $(ECO2_SRAM_MODEL) $(ECO2_RTL_FILES) $(ECO2_BENCH_FILES) $(ECO2_CLOCK_RULE) $$run +clock_rule \
 	    > $$log 2>&1 || true; \
 	  grep '^clock rule: ' $$log || true; \
-	  { grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && grep -q '^clock rule: 16 macro clock pins' $$log; } || \
+	  { grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && ! grep -q '^ERROR' $$log && \
+	    grep -q '^clock rule: 16 macro clock pins' $$log; } || \
 	    { echo "eco2-clock-rule: $$run failed"; failed=$$((failed + 1)); }; \
 	done < $(ECO2_CLOCK_DIR)/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "eco2-clock-rule: $$failed of $$(wc -l < $(ECO2_CLOCK_DIR)/runs.txt) runs failed"; exit 1; fi
@@ -106,7 +107,8 @@ eco2-clock-rule-netlist: $(ECO2_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO2_CLOC
 	    > $$log 2>&1 || true; \
 	  echo "$@: $$run took $$(($$(date +%s) - start)) s"; \
 	  grep '^clock rule: ' $$log || true; \
-	  { grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && grep -q '^clock rule: 16 macro clock pins' $$log; } || \
+	  { grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && ! grep -q '^ERROR' $$log && \
+	    grep -q '^clock rule: 16 macro clock pins' $$log; } || \
 	    { echo "$@: $$run failed"; failed=$$((failed + 1)); }; \
 	done < $(ECO2_CLOCK_NETLIST_DIR)/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "$@: $$failed of $$(wc -l < $(ECO2_CLOCK_NETLIST_DIR)/runs.txt) runs failed"; exit 1; fi

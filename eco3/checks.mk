@@ -26,7 +26,7 @@ define eco3_clock_rule_runs
 	  $(2) $$run +clock_rule > $$log 2>&1 || true; \
 	  echo "$(3): $$run took $$(($$(date +%s) - start)) s"; \
 	  grep '^clock rule: ' $$log || true; \
-	  { grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && \
+	  { grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && ! grep -q '^ERROR' $$log && \
 	    grep -q '^clock rule: 16 macro clock pins, [0-9]* selecting cycles' $$log && \
 	    grep -q '^clock rule: 16 macro clock pins, [0-9]* reset cycles' $$log; } || \
 	    { echo "$(3): $$run failed"; failed=$$((failed + 1)); }; \
