@@ -167,7 +167,44 @@ proc collect_sinks {net} {
 set clock_port clk_smp
 set port_net [[$block findBTerm $clock_port] getNet]
 lassign [collect_sinks $port_net] tree_sinks sram_sinks gated_nets
-puts "Clock: $clock_port has [llength $tree_sinks] tree sinks ([llength $gated_nets] clock gates) and [llength $sram_sinks] SRAM clock pins"
+
+# Find the SRAM clock gates
+# A gate that drives an SRAM clock pin ends that pin's branch, where the branch would otherwise have its
+# last buffer, and its gated net, which also clocks the gate's select register, gets no tree.
+set sram_gates {}
+set select_registers {}
+set kept_nets {}
+foreach net $gated_nets {
+  set macro_pins {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $macro_pins] != 1} {
+    lappend kept_nets $net
+    continue
+  }
+  set macro_pin [lindex $macro_pins 0]
+  set key "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set gate [$driver getInst]
+    }
+  }
+  dict set sram_gates $key [$gate findITerm CLK]
+  dict set select_registers $key [lmap iterm $registers { [$iterm getInst] getName }]
+  set tree_sinks [lsearch -all -inline -exact -not $tree_sinks [$gate findITerm CLK]]
+  lappend sram_sinks $macro_pin
+}
+set gated_nets $kept_nets
+puts "Clock: $clock_port has [llength $tree_sinks] tree sinks ([llength $gated_nets] clock gates) and [llength $sram_sinks] SRAM clock pins ([dict size $sram_gates] behind their own gates)"
 
 # Find the next-window registers
 # They capture the half-cycle reads of the reference banks. Their sinks on the port net, the
@@ -213,7 +250,15 @@ foreach name [dict keys $window_registers] {
   dict set window_sinks [clock_source [lindex [$inst getITerms] 0]] 1
 }
 puts "Clock: [dict size $window_registers] next-window registers on [dict size $window_sinks] sinks of $clock_port"
-foreach iterm [concat $sram_sinks $tree_sinks] {
+foreach iterm $sram_sinks {
+  set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[dict exists $sram_gates $key]} {
+    [dict get $sram_gates $key] disconnect
+  } else {
+    $iterm disconnect
+  }
+}
+foreach iterm $tree_sinks {
   $iterm disconnect
 }
 
@@ -386,11 +431,36 @@ foreach iterm $sram_sinks {
   set pin_name [[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
   set name "clock_[string map {. _} [regsub {\.u_macro$} [$inst getName] {}]]_$pin_name"
-  lassign [trunk_net $x] source inverted
-  set tap [add_clock_buffer ${name}_tap [dict get $tap_cells $inverted] $x $trunk_y $source]
-  set net [lindex [buffer_path $tap 0 [list $x $trunk_y $x $y] $name $trunk_buffer $branch_cell 1] end 1]
-  $iterm connect $net
-  dict set branches [$inst getName]/$pin_name $iterm
+  set key [$inst getName]/$pin_name
+  if {[dict exists $sram_gates $key]} {
+    # Take a gated branch off the trunk one stage upstream
+    # The gate is one more cell on the branch, as on the gated trees of the flops. It ends the branch
+    # beside the pin, so every repeater of the branch is a strong buffer.
+    lassign [trunk_net $x 1] source inverted tap_x
+    set tap [add_clock_buffer ${name}_tap [dict get $tap_cells $inverted] $tap_x $trunk_y $source]
+    set net [lindex [buffer_path $tap 0 [list $tap_x $trunk_y $x $trunk_y $x $y] $name $trunk_buffer $trunk_buffer] end 1]
+    set gate_clock [dict get $sram_gates $key]
+    set gate [$gate_clock getInst]
+    set toward_trunk [expr {$trunk_y > $y ? 1 : -1}]
+    lassign [clear_point $x [expr {$y + $toward_trunk * [dbu 30]}]] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    $gate_clock connect $net
+
+    # Move the select registers beside their gate
+    # They share the gated net with the macro pin, which has no tree, so the net stays short.
+    foreach register [dict get $select_registers $key] {
+      set register_inst [$block findInst $register]
+      $register_inst setLocation $gate_x [expr {$gate_y + $toward_trunk * [dbu 5.44]}]
+      $register_inst setPlacementStatus PLACED
+    }
+  } else {
+    lassign [trunk_net $x] source inverted
+    set tap [add_clock_buffer ${name}_tap [dict get $tap_cells $inverted] $x $trunk_y $source]
+    set net [lindex [buffer_path $tap 0 [list $x $trunk_y $x $y] $name $trunk_buffer $branch_cell 1] end 1]
+    $iterm connect $net
+  }
+  dict set branches $key $iterm
   dict set branch_names [$inst getName]/$pin_name $name
 }
 
@@ -757,7 +827,15 @@ foreach {group pattern direction read_path address_path} $skew_groups {
     set early [expr {$base - [arrival [iterm_pin $iterm]]}]
     set reach [expr {min($reach, $early)}]
     set read [worst_slack -through [get_pins "[$inst getName]/dout1*"]]
-    set address [worst_slack -to [concat [get_pins "[$inst getName]/addr1*"] [get_pins "[$inst getName]/csb1"]]]
+    set address_pins [concat [get_pins "[$inst getName]/addr1*"] [get_pins "[$inst getName]/csb1"]]
+    if {[dict exists $sram_gates $key]} {
+      set gate [[dict get $sram_gates $key] getInst]
+      lappend address_pins [get_pins "[$gate getName]/GATE"]
+      foreach register [dict get $select_registers $key] {
+        lappend address_pins {*}[get_pins "$register/D"]
+      }
+    }
+    set address [worst_slack -to $address_pins]
     set read_worst [expr {min($read_worst, $read - $early)}]
     set address_worst [expr {min($address_worst, $address + $early)}]
   }
@@ -858,6 +936,27 @@ dict for {group entry} $schedule {
   }
   puts $schedule_file [format "%s,%s,%.2f,%s,%.3f,%s,%s,%s" $group $pattern $offset $direction $read \
     [expr {$address eq {} ? {} : [format %.3f $address]}] $read_path $address_path]
+}
+
+# Add the select registers
+# The select register of a gated SRAM clock is clocked behind the gate, so it takes its pin's offset.
+dict for {group entry} $schedule {
+  lassign $entry pattern offset direction read address read_path address_path keys
+  set names {}
+  foreach key $keys {
+    if {[dict exists $select_registers $key]} {
+      lappend names {*}[dict get $select_registers $key]
+    }
+  }
+  if {$offset == 0 || ![llength $names]} {
+    continue
+  }
+  set list_name "[string tolower $group]_select_registers.txt"
+  set list_file [open $results/$list_name w]
+  puts $list_file [join [lsort $names] \n]
+  close $list_file
+  puts $schedule_file [format "%s_SELECT,@%s,%.2f,%s,%.3f,%.3f,%s,%s" $group $list_name $offset $direction $read \
+    $address $read_path $address_path]
 }
 close $schedule_file
 if {[dict exists $schedule WIN]} {

@@ -59,8 +59,9 @@ lassign [dict get $measured flops] base_slow base_fast
 
 # Find the pads of an SRAM clock branch
 # The delays sit between the branch's tap and its strong buffer. The walk goes up from the pin
-# through the branch's buffers, whose names end in a number, collects the delays and stops at
-# the tap.
+# through the branch's buffers, whose names end in a number, and through a clock gate that ends
+# the branch, collects the delays and stops at the tap.
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 proc branch_pads {pin_name} {
   set iterm [[$::block findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
   set pads {}
@@ -76,6 +77,10 @@ proc branch_pads {pin_name} {
       break
     }
     set name [$source getName]
+    if {[string match $::clock_gate_pattern [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
     if {[string match *_delay_* $name]} {
       lappend pads $source
     } elseif {![regexp {^clock_.*_[0-9]+$} $name]} {
@@ -156,6 +161,10 @@ proc add_pad {pin_name} {
   set iterm [[$::block findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
   set input {}
   set net [$iterm getNet]
+  set gate [[$net getFirstOutput] getInst]
+  if {[string match $::clock_gate_pattern [[$gate getMaster] getName]]} {
+    set net [[$gate findITerm CLK] getNet]
+  }
   while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^clock_.*_[0-9]+$} [[$driver getInst] getName]]
     && ![string match *_delay_* [[$driver getInst] getName]]} {
     set input [[$driver getInst] findITerm A]

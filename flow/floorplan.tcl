@@ -56,6 +56,11 @@ set width_by_macros [expr {$macros_per_row * $macro_width + ($macros_per_row - 1
 set core_width [expr {max($width_by_area, $width_by_macros)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# Take the core of an earlier release where the settings give it, so that the block keeps its slot.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  puts "Floorplan: core size [format %.2f $core_width] x [format %.2f $core_height] um from the settings"
+}
 set height_by_macros [expr {2 * ($macro_height + $macro_edge_space) + $channel_min_height}]
 if {$core_height < $height_by_macros} {
   error "floorplan: core height [format %.1f $core_height] um leaves no channel between the macro rows"

@@ -77,3 +77,9 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # SRAM input drivers
 set sram_pin_buffer sky130_fd_sc_hd__buf_4
 set sram_pin_gap 2.0
+
+# Grade settings
+# A speed grade names a file of its own settings in FLOW_SETTINGS, which is read after these.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -10,12 +10,18 @@ proc liberty_name {file} {
   error "timing: no library was read from $file"
 }
 
-# Read both modes
+# Read the modes
 # The SDCs are read again once the tree is built, which turns on propagated clocks and moves
 # the port budgets onto the mean clock arrival.
+# A speed grade may time the capture mode in the flow too, named in its settings.
+if {![info exists ::timing_modes]} {
+  set ::timing_modes {func shift}
+}
+set ::mode_sdc_variables {func SDC_FILE shift SHIFT_SDC_FILE capture CAPTURE_SDC_FILE}
 proc read_modes {} {
-  read_sdc -mode func $::env(SDC_FILE)
-  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach mode $::timing_modes {
+    read_sdc -mode $mode $::env([dict get $::mode_sdc_variables $mode])
+  }
 }
 read_modes
 
@@ -23,14 +29,14 @@ read_modes
 # The SRAM has a typical view only, so both corners take it; the SDC derates it.
 set slow_libraries [lmap file [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] { liberty_name $file }]
 set fast_libraries [lmap file [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] { liberty_name $file }]
-foreach mode {func shift} {
+foreach mode $::timing_modes {
   define_scene ss_$mode -mode $mode -liberty $slow_libraries
   define_scene ff_$mode -mode $mode -liberty $fast_libraries
 }
 
 # Report slack by scene
 proc report_scenes {stage} {
-  foreach scene {ss_func ss_shift ff_func ff_shift} {
+  foreach scene [concat [lmap mode $::timing_modes { list ss_$mode }] [lmap mode $::timing_modes { list ff_$mode }]] {
     set setup_ends [find_timing_paths -scenes $scene -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     set hold_ends [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     set setup_worst [find_timing_paths -scenes $scene -path_delay max -sort_by_slack]
