@@ -41,6 +41,7 @@ include eco2/checks.mk
 include eco3/eco3.mk
 include eco3/checks.mk
 include eco3/reset_seeds.mk
+include grade90/grade90.mk
 
 # Sign-off runs
 SIGNOFF := signoff
