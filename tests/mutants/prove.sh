@@ -41,15 +41,27 @@ work=$(cd -P "$work" && pwd) || fail "cannot enter $work"
 
 # Copy the RTL without its concurrent assertions
 # The SystemVerilog reader of the proof takes immediate assertions only. The RTL's own
-# assertions belong to the testbench, and every one of them is a single line.
+# assertions belong to the testbench. Each one starts a line and ends with the first ");" that
+# ends a line, at most eight lines on, and holds no other semicolon.
 strip_assertions() {
     local source=$1
     local copy=$2
     local expected
+    local counts
+    local statements
+    local removed
     expected=$(grep -c 'assert property' "$source")
-    sed '/^[[:space:]]*assert property (.*);$/d' "$source" > "$copy"
-    [ "$(grep -c 'assert property' "$copy")" -eq 0 ] || fail "an assertion of $source spans lines"
-    [ $(($(wc -l < "$source") - $(wc -l < "$copy"))) -eq "$expected" ] || fail "stripping $source removed other lines"
+    : > "$copy"
+    counts=$(awk -v copy="$copy" '
+        open { removed++; if (/\);$/) open = 0; else if (/;/ || ++lines >= 8) exit 1; next }
+        /^[[:space:]]*assert property \(/ { statements++; removed++; lines = 1; if (!/\);$/) { if (/;/) exit 1; open = 1 }; next }
+        { print > copy }
+        END { if (open) exit 1; print statements + 0, removed + 0 }' "$source") ||
+        fail "an assertion of $source does not end with \");\" within eight lines"
+    read -r statements removed <<< "$counts"
+    [ "$statements" -eq "$expected" ] || fail "an assertion of $source does not start a line"
+    [ "$(grep -c 'assert property' "$copy")" -eq 0 ] || fail "an assertion of $source was left in"
+    [ $(($(wc -l < "$source") - $(wc -l < "$copy"))) -eq "$removed" ] || fail "stripping $source removed other lines"
 }
 
 for file in "$root"/rtl/*.sv; do
