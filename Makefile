@@ -42,6 +42,7 @@ include eco3/eco3.mk
 include eco3/checks.mk
 include eco3/reset_seeds.mk
 include grade90/grade90.mk
+include grade90/checks.mk
 
 # Sign-off runs
 SIGNOFF := signoff
@@ -64,13 +65,15 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs \
   eco-logarithm-check eco-logarithm-check-bad eco-signoff-function eco-mutant-proofs \
   eco2-signoff-function eco2-clock-rule eco2-clock-rule-bad eco2-mutant-proofs \
-  eco3-signoff-function eco3-clock-rule eco3-clock-rule-bad eco3-mutant-proofs
+  eco3-signoff-function eco3-clock-rule eco3-clock-rule-bad eco3-mutant-proofs \
+  grade90-constraints-check grade90-constraints-check-bad grade90-signoff-ci grade90-place grade90-check-floorplan \
+  grade90-equivalence grade90-signoff-early
 
 # Release pipeline
 # Each release is built and checked in turn, and its whole sign-off runs beside the build of the
-# next release. The sign-offs run one at a time, since each writes the run record, with one thread
-# fewer than the layout steps' eight, so that the two lanes together fit the machine's cores. Inside
-# each step the targets run in turn.
+# next release; the 90 MHz grade comes after release 1.3. The sign-offs run one at a time, since each
+# writes the run record, with one thread fewer than the layout steps' eight, so that the two lanes
+# together fit the machine's cores. Inside each step the targets run in turn.
 RELEASE_1_0 := synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad \
   scan-shift scan-shift-bad xstate xstate-bad
 RELEASE_1_1 := eco-mutant-proofs eco1-layout eco-checks
@@ -78,13 +81,18 @@ RELEASE_1_2 := eco2-mutant-proofs eco2-clock-rule eco2-clock-rule-bad eco2-layou
 RELEASE_1_3 := eco3-mutant-proofs eco3-assertion-equivalence eco3-assertion-equivalence-bad eco3-reset-seeds \
   eco3-reset-seeds-bad eco3-clock-rule eco3-clock-rule-bad \
   eco3-layout eco3-checks
+RELEASE_1_4 := grade90-constraints-check grade90-constraints-check-bad grade90-layout grade90-equivalence \
+  grade90-checks grade90-first-table
+RELEASE_1_4_FUNCTION := grade90-mutant-proofs grade90-reset-seeds grade90-reset-seeds-bad grade90-speckle-seeds \
+  grade90-speckle-seeds-bad grade90-clock-rule grade90-clock-rule-bad grade90-latency grade90-latency-bad \
+  grade90-drain grade90-drain-bad grade90-xstate grade90-xstate-bad
 RELEASE_HANDOFF := handoff handoff-check-bad handoff-sdc-bad
 PIPELINE_SIGNOFF_THREADS := 7
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-handoff
-.PHONY: release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-function-1.4 release-handoff
+.PHONY: release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-signoff-1.4
 signoff:
-	$(MAKE) -j 2 release-signoff-1.3 release-handoff
+	$(MAKE) -j 2 release-signoff-1.4 release-handoff
 
 release-1.0:
 	$(MAKE) -j 1 $(RELEASE_1_0)
@@ -94,10 +102,17 @@ release-1.2: release-1.1
 	$(MAKE) -j 1 $(RELEASE_1_2)
 release-1.3: release-1.2
 	$(MAKE) -j 1 $(RELEASE_1_3)
-release-handoff: release-1.3
+release-1.4: release-1.3
+	$(MAKE) -j 1 $(RELEASE_1_4)
+release-handoff: release-1.4
 	$(MAKE) -j 1 $(RELEASE_HANDOFF)
 
-release-signoff-1.0: release-1.0
+# The grade's simulations need only its sources, so they run in the sign-off lane while release 1.0 is
+# built, ahead of the first sign-off.
+release-function-1.4:
+	$(MAKE) -j 1 $(RELEASE_1_4_FUNCTION)
+
+release-signoff-1.0: release-1.0 release-function-1.4
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) signoff-full
 release-signoff-1.1: release-1.1 release-signoff-1.0
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco-signoff-full
@@ -105,3 +120,5 @@ release-signoff-1.2: release-1.2 release-signoff-1.1
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco2-signoff-full
 release-signoff-1.3: release-1.3 release-signoff-1.2
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco3-signoff-full
+release-signoff-1.4: release-1.4 release-signoff-1.3
+	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) grade90-signoff-full

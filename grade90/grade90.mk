@@ -290,9 +290,12 @@ $(GRADE90_DIR)/final_measure/arrivals.csv: $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).d
 	  RESULTS_DIR=$(@D) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/eco_measure.tcl 2>&1 | tee $(@D)/measure.log
 
 # Sign-off of the grade
-GRADE90_SIGNOFF_CONFIG := signoff/xcor_90.toml
+GRADE90_SIGNOFF_CONFIG ?= signoff/xcor_90.toml
 
-.PHONY: grade90-signoff-early grade90-signoff-full
+.PHONY: grade90-signoff-ci grade90-signoff-early grade90-signoff-full
+grade90-signoff-ci: $(GRADE90_DIR)/sources.done
+	$(SIGNOFF) run $(GRADE90_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/grade90-ci
+
 grade90-signoff-early: $(GRADE90_PLACE_DIR)/$(FLOW_DESIGN).def $(SRAM_ANTENNA_LEF)
 	$(SIGNOFF) run $(GRADE90_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(GRADE90_PLACE_DIR)/$(FLOW_DESIGN).def \
 	  --out build/signoff/grade90-early
@@ -335,3 +338,41 @@ grade90-first-table: $(SRAM_ANTENNA_LEF) $(SRAM_FLOW_LIB)
 	for table in ss_setup ff_setup ff_hold; do \
 	  echo "$@: $$table"; cat $(GRADE90_CLASSES_DIR)/release_1_3/$$table.txt; \
 	done
+
+# Clock rule on the grade's routed netlist
+# The bench list and the extra runs go on the final netlist with the checkers of release 1.3, every cell
+# flop and latch started at 1. The layout is not a prerequisite, so that this target never starts the flow.
+GRADE90_CLOCK_NETLIST := $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).v
+GRADE90_CLOCK_NETLIST_DIR := $(GRADE90_CHECK_DIR)/clock_rule_netlist
+
+.PHONY: grade90-clock-rule-netlist grade90-clock-rule-netlist-bad
+grade90-checks: grade90-clock-rule-netlist grade90-clock-rule-netlist-bad
+
+grade90-clock-rule-netlist: $(GRADE90_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO3_CLOCK_RULE)
+	@test -s $(GRADE90_CLOCK_NETLIST) || { echo "$@: no netlist $(GRADE90_CLOCK_NETLIST), run make grade90-layout first"; exit 1; }
+	$(call grade90_checked_runs,$(GRADE90_CLOCK_NETLIST_DIR),$(GRADE90_SIMULATE) $(SIM_NETLIST_START) $(ECO2_SRAM_MODEL) $(GRADE90_CLOCK_NETLIST) $(GRADE90_BENCH_FILES) $(ECO3_CLOCK_RULE),+clock_rule,$@,GRADE90_CLOCK_PASS)
+	grep -l '^clock rule: 16 macro clock pins, .* reset pulses, [1-9][0-9]* shift cycles' $(GRADE90_CLOCK_NETLIST_DIR)/*.log \
+	  > $(GRADE90_CLOCK_NETLIST_DIR)/shift_runs.txt || { echo "$@: no run shifts, so the rule in scan shift went unchecked"; exit 1; }
+	@echo "$@: every run passed the clock rule at 16 macro clock pins of the routed netlist"
+
+# The read gate of REF3 held open in a copy of the netlist must pulse in idle cycles, and fail there alone.
+GRADE90_NETLIST_BAD_DIR := $(GRADE90_CHECK_DIR)/clock_rule_netlist_gate_held_open
+
+grade90-clock-rule-netlist-bad: $(GRADE90_DIR)/sources.done $(ECO2_SRAM_MODEL) $(ECO3_CLOCK_RULE)
+	@test -s $(GRADE90_CLOCK_NETLIST) || { echo "$@: no netlist $(GRADE90_CLOCK_NETLIST), run make grade90-layout first"; exit 1; }
+	rm -rf $(GRADE90_NETLIST_BAD_DIR)
+	mkdir -p $(GRADE90_NETLIST_BAD_DIR)
+	sed "/ \\\\u_refstore\.u_bank3\.u_clk1_gate\.u_cell /,/;/ s/\.GATE([^)]*)/.GATE(1'b1)/" $(GRADE90_CLOCK_NETLIST) \
+	  > $(GRADE90_NETLIST_BAD_DIR)/xcor.v
+	diff $(GRADE90_CLOCK_NETLIST) $(GRADE90_NETLIST_BAD_DIR)/xcor.v > $(GRADE90_NETLIST_BAD_DIR)/netlist.diff || true
+	cat $(GRADE90_NETLIST_BAD_DIR)/netlist.diff
+	test $$(grep -c '^[<>]' $(GRADE90_NETLIST_BAD_DIR)/netlist.diff) -eq 2
+	$(GRADE90_SIMULATE) $(SIM_NETLIST_START) $(ECO2_SRAM_MODEL) $(GRADE90_NETLIST_BAD_DIR)/xcor.v $(GRADE90_BENCH_FILES) \
+	  $(ECO3_CLOCK_RULE) +test=workload $(GRADE90_PERIOD) +clock_rule > $(GRADE90_NETLIST_BAD_DIR)/run.log 2>&1 || true
+	if grep -qx 'BENCH PASS' $(GRADE90_NETLIST_BAD_DIR)/run.log || ! grep -qx 'BENCH FAIL' $(GRADE90_NETLIST_BAD_DIR)/run.log; then \
+	  tail -n 40 $(GRADE90_NETLIST_BAD_DIR)/run.log; echo "$@: the bench did not fail the netlist with the gate held open"; exit 1; \
+	fi
+	grep -q '^ERROR at [0-9.]* ns: clock rule: u_refstore.u_bank3.u_macro/clk1 rose in a cycle that neither selects its port nor follows one that does' \
+	  $(GRADE90_NETLIST_BAD_DIR)/run.log
+	test "$$(grep '^clock rule: .* failed in' $(GRADE90_NETLIST_BAD_DIR)/run.log | cut -d ' ' -f 3 | sort -u)" = "u_refstore.u_bank3.u_macro/clk1"
+	@echo "$@: the clock rule failed u_refstore.u_bank3.u_macro/clk1 alone, as it should"
