@@ -426,6 +426,8 @@ set window_nets [lmap name [lsearch -all -inline -glob [dict keys $leaf_sinks] c
 # arrive early enough to be scheduled.
 set branches {}
 set branch_names {}
+set branch_taps {}
+set gated_taps {}
 foreach iterm $sram_sinks {
   set inst [$iterm getInst]
   set pin_name [[$iterm getMTerm] getName]
@@ -434,10 +436,17 @@ foreach iterm $sram_sinks {
   set key [$inst getName]/$pin_name
   if {[dict exists $sram_gates $key]} {
     # Take a gated branch off the trunk one stage upstream
-    # The gate is one more cell on the branch, as on the gated trees of the flops. It ends the branch
-    # beside the pin, so every repeater of the branch is a strong buffer.
+    # The gate is one more cell on the branch, as on the gated trees of the flops. The branches that
+    # leave the trunk at one point share one tap there, so that the trunk takes one load for them. The
+    # gate ends the branch beside the pin, so every repeater of the branch is a strong buffer.
     lassign [trunk_net $x 1] source inverted tap_x
-    set tap [add_clock_buffer ${name}_tap [dict get $tap_cells $inverted] $tap_x $trunk_y $source]
+    set tap_key "[$source getName] $tap_x"
+    if {![dict exists $gated_taps $tap_key]} {
+      set tap_name "clock_sram_[dict size $gated_taps]_tap"
+      dict set gated_taps $tap_key [list $tap_name [add_clock_buffer $tap_name [dict get $tap_cells $inverted] $tap_x $trunk_y $source]]
+    }
+    lassign [dict get $gated_taps $tap_key] tap_name tap
+    dict set branch_taps [$inst getName]/$pin_name $tap_name
     set net [lindex [buffer_path $tap 0 [list $tap_x $trunk_y $x $trunk_y $x $y] $name $trunk_buffer $trunk_buffer] end 1]
     set gate_clock [dict get $sram_gates $key]
     set gate [$gate_clock getInst]
@@ -457,6 +466,7 @@ foreach iterm $sram_sinks {
   } else {
     lassign [trunk_net $x] source inverted
     set tap [add_clock_buffer ${name}_tap [dict get $tap_cells $inverted] $x $trunk_y $source]
+    dict set branch_taps [$inst getName]/$pin_name ${name}_tap
     set net [lindex [buffer_path $tap 0 [list $x $trunk_y $x $y] $name $trunk_buffer $branch_cell 1] end 1]
     $iterm connect $net
   }
@@ -742,7 +752,7 @@ proc pad_sram_pin {key target} {
   set pin [iterm_pin $iterm]
   set name [dict get $::branch_names $key]
   set input [[$::block findInst "${name}_0"] findITerm A]
-  pad_to [$input getNet] [list $input] $pin $target $name [[$::block findInst ${name}_tap] getLocation]
+  pad_to [$input getNet] [list $input] $pin $target $name [[$::block findInst [dict get $::branch_taps $key]] getLocation]
   size_to $input $pin $target
 }
 
@@ -813,6 +823,7 @@ set skew_groups {
     "gate counter to the gate-state read address (full cycle)"
 }
 set schedule {}
+set splits {}
 foreach {group pattern direction read_path address_path} $skew_groups {
   set read_worst 1e9
   set address_worst 1e9
@@ -840,11 +851,48 @@ foreach {group pattern direction read_path address_path} $skew_groups {
     set address_worst [expr {min($address_worst, $address + $early)}]
   }
   set offset [expr {floor(($address_worst - $read_worst) / 2 / $offset_step) * $offset_step}]
+  dict set splits $group $offset
   set limit [expr {min($offset_limit, floor($reach / $offset_step) * $offset_step)}]
   set offset [expr {max(0.0, min($limit, $offset))}]
   puts [format "Schedule: %-3s %d pins, read slack %.3f ns, address slack %.3f ns at zero offset, branches reach %.3f ns early: offset %.2f ns %s" \
     $group [llength $keys] $read_worst $address_worst $reach $offset $direction]
   dict set schedule $group [list $pattern/clk1 $offset $direction $read_worst $address_worst $read_path $address_path $keys]
+}
+
+# Move the flops later where the branches fall short
+# Where the settings ask for it, a group whose split asks for more earliness than its branches reach
+# moves every flop group and write clock later by the shortfall, rather than holding the offset at the
+# reach. Both slacks of the split are taken back to the flops, so the split itself stays.
+if {[info exists flops_follow_schedule] && $flops_follow_schedule} {
+  set shortfall 0.0
+  dict for {group entry} $schedule {
+    set shortfall [expr {max($shortfall, [dict get $splits $group] - [lindex $entry 1])}]
+  }
+  if {$shortfall > 0} {
+    set extra [expr {ceil($shortfall / $offset_step) * $offset_step + $offset_step}]
+    set later [list [expr {[lindex $latest 0] + $extra}] [expr {[lindex $latest 1] + $extra * $base_fast / $base}]]
+    foreach name [dict keys $groups] {
+      pad_group $name $later
+    }
+    set means [report_groups [format "moved %.2f ns later for the schedule" $extra]]
+    set base [base_arrival]
+    set base_fast [base_arrival_fast]
+    dict for {key iterm} $branches {
+      if {[string match */clk0 $key]} {
+        pad_sram_pin $key [offset_target 0.0]
+      }
+    }
+    dict for {group entry} $schedule {
+      set reach 1e9
+      foreach key [lindex $entry 7] {
+        set reach [expr {min($reach, $base - [arrival [iterm_pin [dict get $branches $key]]])}]
+      }
+      set limit [expr {min($offset_limit, floor($reach / $offset_step) * $offset_step)}]
+      set offset [expr {max(0.0, min($limit, [dict get $splits $group]))}]
+      dict set schedule $group [lreplace $entry 1 1 $offset]
+      puts [format "Schedule: %-3s flops at %.3f ns, branches reach %.3f ns early: offset %.2f ns" $group $base $reach $offset]
+    }
+  }
 }
 
 # Decide on the window group

@@ -190,13 +190,18 @@ proc add_pad {pin_name} {
 }
 
 # Take an added pad out again
+# The branch's strong buffer is held from repair, so it is freed while its input moves back.
 proc remove_pad {pad} {
   set input [[$pad findITerm A] getNet]
   set output [[$pad findITerm X] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $pad} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $held
     }
   }
   puts "ECO: took [$pad getName] out again"

@@ -8,3 +8,9 @@ set core_size {2983.56 1852.32}
 # Timing modes
 # Repair sees the capture cycles of scan test too.
 set timing_modes {func shift capture}
+
+# Skew schedule
+# Where the REF branches, with their gates, fall short of the even split, the clock tree stage moves
+# the flops later by the shortfall instead of holding the offset at the branches' reach. The grade has
+# the insertion margin for it.
+set flops_follow_schedule 1
