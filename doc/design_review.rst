@@ -366,3 +366,63 @@ T14  The integration notes, Scan test, still give minor    The chain table is up
      chain 7 holds 165, so a shift takes 793
      cycles.
 ==== ============================================ ======== ============================================ ==========================================
+
+Release 1.4
+-----------
+
+The plan of the 90 MHz grade (*Release 1.4: 90 MHz speed grade*) was reviewed
+by a reviewer who had no part in it and got the requirements, the
+specification, the skew schedule and the plan, with the RTL patch, the flow
+settings and the layouts of the development trials (run r17). The reviewer
+worked through the REF address path at ss with the new offset, the
+half-cycle read through the bank mux in 5.556 ns, each new stage against the
+word order and the latency with resets of either domain and from random
+starts, hold at ff on the scheduled groups and on chain links out of them,
+the strain FIFO at the faster write rate, and the drop at the higher current.
+The review found V1 to V7; V1 and V2 are serious.
+
+==== ============================================ ======== ============================================ ==========================================
+id   failing case                                 severity fix, or the reason for none                  covered by
+==== ============================================ ======== ============================================ ==========================================
+V1   The plan's new form of the estimator's       serious  Fixed: the check keeps the backward form     ``make grade90-signoff-function`` (bench
+     latency check, ``sum_valid |-> ##12                   and asks for ``rst_n`` high at every edge of and coverage build in sign-off's
+     term_valid``, is not built by the                     its 12-edge history (twelve ``$past`` terms), simulator); ``make grade90-reset-seeds``
+     simulator of sign-off's bench ("Implication           which both simulators take. A minimum length  (seeds 1 to 50)
+     with sequence expression" unsupported), so            reset inside the history then disables it.
+     the bench, coverage and design checks of
+     the grade fail to build.
+V2   At 180 MS/s the samples are 0.556 m apart,   serious  No change to the design: the grade's         integration notes, *90 MHz grade*;
+     so the 12,288 reference samples cover                 requirement gives 0.556 m per sample and     README
+     6.83 km. A 7.5 km fiber needs 13,500                  6.8 km, and the six banks are full. The plan
+     samples; the last 0.67 km (about 76 gates)            and the integration notes give the reach,
+     is never correlated, a gate spans 8.89 m,             the gate length, the search range and the
+     and strain reported with the 80 MHz scale             strain scale the host must set; the README
+     is 12.5% high.                                        lists the reach against 7.5 km.
+V3   The 90 mW goal scales the 24 mW that         minor    None: 90 mW is the goal that the grade's     sign-off ``power_mw`` of ``xcor_90``
+     sign-off adds for the eight macros, which             requirement sets. The record gives the
+     does not grow with the clock. Scaling only            measured power against both figures.
+     the rest gives 87.0 mW.
+V4   The plan's clock tree aims fail on its own   minor    Fixed: the plan gives the branches one stage ``make grade90-clock-check``; run r17
+     layout. The branches reached 0.523 ns                 upstream with ``clkbuf_16`` repeaters, which
+     against a 0.50 ns split, REF5 lies 0.121 ns           trial F used, aims at the specification's
+     late at ss after the trim stage measured              0.15 ns for the offsets, and states the trim
+     it 0.103 ns early, and the largest                    stage's disagreement with the clock check's
+     insertion is a refresh-buffer flop.                   extraction as a weakness.
+V5   The plan says the offset add kept more than  minor    Fixed: the plan gives 1.707 ns at REF0       ``make grade90-enable-paths``, ``make
+     2 ns in every build. REF0 ``addr1[4]``                ``addr1[4]``, its start at the read gate     grade90-clock-check``, sign-off slack
+     keeps 1.707 ns, its worst path starts at              register, 1.823 ns at the enable and the
+     ``u_gatectl.read_gate[0]``, and the enable            OR3 of synthesis.
+     is an OR3, not the NAND3 of 1.3.
+V6   Words come every 88.8 ns, against 99.9 ns    minor    Fixed: the plan and the integration notes    the drain run of the grade's checks
+     at 80 MHz. A host ready in one ``clk_host``           ask the host to take a word at least once in
+     cycle of five loses about 86 gate words a             every four ``clk_host`` cycles on average.
+     trace, where 1.3 lost about one.
+V7   Text: a refresh buffer of "five gates"       minor    Fixed: four gates; the edges of the terms,   document review
+     (the RTL has four), the result "12 edges"             result and write; 210 registers; the
+     from the sums (the terms are at 12, the               specification and the interface
+     result at 15), about 190 new registers (the           specification give the grade's latency; the
+     netlist has 210), the interface and                   record and the schedule file are written
+     specification figures that still say 24               before the plan cites them.
+     edges, and citations of files not yet
+     written.
+==== ============================================ ======== ============================================ ==========================================

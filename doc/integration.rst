@@ -437,3 +437,47 @@ The hand-off SPEFs carry the same values as sign-off's own extraction, so the
 read-back and sign-off agree to the picosecond. Recovery checks set the
 ``shift`` setup figures, and a removal check sets the ``func`` hold figure at
 ss.
+
+90 MHz grade
+------------
+
+Release 1.4 is a speed grade of the block for a 180 MS/s ADC, with
+``clk_smp`` at 11.111 ns (90 MHz). It goes into the slot of release 1.3: the
+outline, the ports, the pin shapes and order and the met5 supply straps are
+those of 1.3, and sign-off holds them to the 1.3 layout. Everything in these
+notes holds for the grade except the figures below, and its plan is
+*Release 1.4: 90 MHz speed grade*.
+
+================================= ===================== ======================
+figure                            80 MHz releases       90 MHz grade
+================================= ===================== ======================
+``clk_smp``                       12.5 ns               11.111 ns
+sample rate                       160 MS/s              180 MS/s
+sample spacing on the fiber       0.625 m               0.556 m
+reach of the 12,288 samples       7.68 km               6.83 km
+gate (16 samples)                 10.0 m                8.89 m
+search range (plus or minus)      6.25 m                5.56 m
+FIFO write after ``t0``           24 edges (300 ns)     27 edges (300 ns)
+gate word at the host port        at most 420 ns        at most 420 ns
+time-stamp of gate ``g``          ``8g + 31`` cycles    ``8g + 34`` cycles
+                                  after the trigger     after the trigger
+                                  pair                  pair
+words at back-to-back traces      one every 99.9 ns     one every 88.8 ns
+minimum reset length              100 ns, 8 cycles      100 ns, 9 cycles
+constraints                       ``constraints/``      ``constraints/grade90/``
+hand-off views                    ``build/handoff/``    ``build/grade90/handoff/``
+================================= ===================== ======================
+
+The grade covers 6.83 km of fiber, so the last 0.67 km of a 7.5 km fiber lies
+beyond its trace, and its memories are full. The strain word is the shift in
+samples times the configured scale, so set the scale for the 0.556 m spacing
+(8/9 of the 80 MHz value for the same strain units). The host must take a
+word from ``host_out_data`` at least once in every four ``clk_host`` cycles on
+average at back-to-back traces, or the 16-word FIFO fills and gate words are
+dropped and counted in the next header.
+
+The grade's constraints are those of the 80 MHz releases with the
+``clk_smp`` period and the crossing and reset bounds of one ``clk_smp`` period
+at 11.111 ns, written by ``scripts/grade_constraints.sh``. ``make
+grade90-handoff`` writes and reads back the grade's views in
+``build/grade90/handoff/``, with the standalone SDCs of its three modes.

@@ -11,7 +11,7 @@ Ports
 ========================= ===== ===== ========== =============================
 port                      dir   width clock      use
 ========================= ===== ===== ========== =============================
-``clk_smp``               in    1                core and sample bus clock, 80 MHz
+``clk_smp``               in    1                core and sample bus clock, 80 MHz (90 MHz grade: 90 MHz)
 ``rst_smp_n``             in    1     async      reset of the ``clk_smp`` domain
 ``smp_valid``             in    1     clk_smp    the pair on ``smp_data`` is valid
 ``smp_data``              in    28    clk_smp    two 14-bit samples, earlier in 13:0
@@ -77,7 +77,8 @@ Order of words
 ~~~~~~~~~~~~~~
 
 A gate word is written into the strain FIFO at edge ``t0 + 24`` of
-``clk_smp``, where ``t0`` captures the gate's last pair. When the FIFO is full
+``clk_smp`` (``t0 + 27`` in the 90 MHz grade), where ``t0`` captures the
+gate's last pair. When the FIFO is full
 at that edge, or the host side is in reset, the word is dropped and counted.
 Gate words of one trace are therefore written in gate order.
 
@@ -95,8 +96,8 @@ is written.
 Words leave the FIFO in the order written. The FIFO holds 16 words. With the
 FIFO empty and the host ready, a word written at a ``clk_smp`` edge is on
 ``host_out_data`` within 6 ``clk_host`` periods, so a gate word reaches the
-host port at most 24 ``clk_smp`` cycles plus 6 ``clk_host`` periods after its
-last pair was captured.
+host port at most 24 ``clk_smp`` cycles (27 in the 90 MHz grade) plus 6
+``clk_host`` periods after its last pair was captured.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -136,8 +137,8 @@ takes place. After ``rst_smp_n`` falls, both are low by the fourth ``clk_host``
 edge.
 
 Each reset pin must be held low for at least 100 ns (eight ``clk_smp``
-cycles and five ``clk_host`` cycles), which covers the other domain's
-synchronizer and the clearing of its pointers.
+cycles, nine in the 90 MHz grade, and five ``clk_host`` cycles), which covers
+the other domain's synchronizer and the clearing of its pointers.
 
 ============================ ================================================
 reset                        effect
@@ -177,7 +178,8 @@ reference bank, read and write never on one address in one cycle: a gate's
 gate-state bank, read and      different rows: the state of gate ``g+1`` is
 write-back                     read before the pairs of gate ``g`` reach the
                                filter output, and gate ``g`` is written back
-                               after ``t0 + 21``
+                               after ``t0 + 21`` (``t0 + 24`` in the 90 MHz
+                               grade)
 strain FIFO, gate word and     the gate word is written; the header waits for
 header in one cycle            the next free cycle
 header register, new header    the new header replaces the waiting one; counts

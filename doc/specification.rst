@@ -261,7 +261,9 @@ Let ``t0`` be the ``clk_smp`` rising edge at which the last pair of gate
 ``g`` is captured from the ``smp_*`` pins into the port register. The gate's
 word is written into the strain FIFO, or dropped, at edge ``t0 + 24``. This
 latency is fixed whatever the gaps and the host do. The host time-stamps gates
-by a fixed offset from the trigger.
+by a fixed offset from the trigger. In the 90 MHz grade the write is at edge
+``t0 + 27``, since its estimator has three more stages (*Release 1.4: 90 MHz
+speed grade*, which gives its pipeline and time-stamp offset).
 
 Start-up
 ~~~~~~~~
@@ -374,7 +376,9 @@ issued and the slot is loaded with zero.
 The sample pairs of each gate are held in a refresh buffer of four gates. A
 gate's refresh writes its 4 words through port 0 after the decision at
 ``t0 + 21`` and has left the buffer by ``t0 + 26``; the gate that next uses
-the same entry arrives at ``t0 + 30`` at the earliest. By then the reads of every window that overlaps the gate's words
+the same entry arrives at ``t0 + 30`` at the earliest. In the 90 MHz grade the
+decision comes at ``t0 + 24`` and the gate has left the buffer by ``t0 + 29``,
+still before that arrival. By then the reads of every window that overlaps the gate's words
 in the same trace have finished, and the writes end long before the next
 trace reads them, so no cycle has a read and a write on one address.
 
