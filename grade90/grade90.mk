@@ -376,3 +376,17 @@ grade90-clock-rule-netlist-bad: $(GRADE90_DIR)/sources.done $(ECO2_SRAM_MODEL) $
 	  $(GRADE90_NETLIST_BAD_DIR)/run.log
 	test "$$(grep '^clock rule: .* failed in' $(GRADE90_NETLIST_BAD_DIR)/run.log | cut -d ' ' -f 3 | sort -u)" = "u_refstore.u_bank3.u_macro/clk1"
 	@echo "$@: the clock rule failed u_refstore.u_bank3.u_macro/clk1 alone, as it should"
+
+# Written schedule and measured arrivals of the grade
+# The clock tree stage writes the schedule and the clock check the arrivals; the copies in doc/ name
+# their run and source in a first line. Give the run as GRADE90_RUN.
+GRADE90_RUN ?= working tree
+
+.PHONY: grade90-schedule-docs
+grade90-schedule-docs:
+	@test -s $(GRADE90_FINAL_DIR)/clock_check_arrivals.csv || { echo "$@: no clock check of the grade, run make grade90-clock-check"; exit 1; }
+	{ echo "# Skew schedule of the 90 MHz grade ($(GRADE90_RUN)), written by flow/cts.tcl into $(GRADE90_SCHEDULE)"; \
+	  cat $(GRADE90_SCHEDULE); } > doc/skew_schedule_90.csv
+	{ echo "# Clock arrivals of the 90 MHz grade ($(GRADE90_RUN)), written by scripts/clock_check.tcl from $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).def"; \
+	  tail -n +2 $(GRADE90_FINAL_DIR)/clock_check_arrivals.csv; } > doc/clock_arrivals_90.csv
+	@echo "$@: wrote doc/skew_schedule_90.csv and doc/clock_arrivals_90.csv"
