@@ -12,6 +12,28 @@ flat sky130hd block with eight sky130 SRAM macros, built for 12.5 ns at ss
 
 ## Releases
 
+**Release 1.4** is a speed grade for a 180 MS/s ADC: `clk_smp` at 11.111 ns
+(90 MHz) at ss 1.60 V 100 C, with every other figure of the specification
+and the slot of release 1.3 on the chip (`doc/speed_grade_90.rst`). It is a
+full build of the 1.3 RTL with the patch `grade90/rtl.patch`, which adds
+three register stages to the estimator, per-lane accumulate controls and a
+bank decode ahead of the offset add, so a gate word reaches the strain FIFO
+27 edges after its last pair instead of 24 (the same 300 ns). `make
+grade90-layout` builds it from synthesis to GDS with the stages of release
+1.0, the core of 1.3 and a skew schedule derived afresh (REF 0.60 ns early),
+and `signoff/xcor_90.toml` signs it off in `func`, `shift` and `capture` with
+the locked limits of the grade and a frozen table that holds it to the 1.3
+slot. At 0.556 m per sample the 12,288 reference samples cover 6.83 km of
+fiber, short of the 7.5 km of the 80 MHz releases' requirement; the
+integration notes give the grade's figures.
+
+**Release 1.4 is not yet signed off.** In the working tree (run r17,
+`runs/r17_grade90_development.rst`) its layout met 11.111 ns with 0.905 ns
+to spare at ss, and sign-off of trial I failed only the antenna check (two
+met4 nets 2 and 4% over the rule), the electrical check (13 pins up to
+0.024 ns over the 0.5 ns slew limit) and the record; the next trial raises
+the routed ECO stage's antenna and slew margins.
+
 **Release 1.3** closes three gaps in how the block is tested
 (`doc/eco_test_closure.rst`). A resets run from a random start state failed
 the estimator's result latency assertion, whose nine-edge history read back
