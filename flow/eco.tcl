@@ -261,14 +261,19 @@ puts "ECO: [llength [lsort -unique $trimmed]] branch pads resized"
 # The SDCs hold test_mode and scan_en constant, so the repair would pass over their nets, yet
 # sign-off holds those pins to the slew limit as well.
 set test_controls [get_ports {test_mode scan_en}]
-foreach mode {func shift} {
+foreach mode $::timing_modes {
   set_mode $mode
   unset_case_analysis $test_controls
 }
 
 # Repair slew on extracted wires
+# A grade's settings may give a slew margin, in percent of the limit.
 global_route -start_incremental
-repair_design
+if {[info exists slew_margin]} {
+  repair_design -slew_margin $slew_margin
+} else {
+  repair_design
+}
 
 # Hold the test controls again
 read_modes
@@ -344,8 +349,10 @@ set markers [route_detail eco]
 # The router's own check counts 8.19 to 8.25 times less met4 wire than sign-off's check on the
 # same nets (gate areas and required ratios agree), so its met4 ratios read that much lower. A
 # margin m lowers its limit to (1 - m/100) times the rule, and m = 100 (1 - 1/8.25) = 87.9
-# brings that to sign-off's limit; 90 keeps another 18% in hand.
-set antenna_margin 90
+# brings that to sign-off's limit; 90 keeps another 18% in hand. A grade's settings may give more.
+if {![info exists antenna_margin]} {
+  set antenna_margin 90
+}
 global_route -start_incremental
 repair_antennas -jumper_only -ratio_margin $antenna_margin
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $antenna_margin

@@ -14,3 +14,14 @@ set timing_modes {func shift capture}
 # the flops later by the shortfall instead of holding the offset at the branches' reach. The grade has
 # the insertion margin for it.
 set flops_follow_schedule 1
+
+# Antenna margin of the routed ECO stage
+# Sign-off found two met4 nets of trial I 2 and 4% over the rule that the margin of 90 had passed: on
+# those nets the router counted at least 10.4 times less met4 than sign-off, not 8.25. A margin of 93
+# lowers the router's limit to 0.07 times the rule, which covers a factor up to 14.
+set antenna_margin 93
+
+# Slew margin of the routed ECO stage
+# Sign-off found the scan enable branch of GS_EVEN's write gate and a buffer chain of trial I up to 5%
+# over the 0.5 ns limit at ss, where the stage's own extraction had them just under it.
+set slew_margin 10
