@@ -67,6 +67,7 @@ ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate
   eco2-signoff-function eco2-clock-rule eco2-clock-rule-bad eco2-mutant-proofs \
   eco3-signoff-function eco3-clock-rule eco3-clock-rule-bad eco3-mutant-proofs \
   grade90-constraints-check grade90-constraints-check-bad grade90-signoff-ci grade90-place grade90-check-floorplan \
+  grade90-check-floorplan-bad \
   grade90-equivalence grade90-signoff-early
 
 # Release pipeline

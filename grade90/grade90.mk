@@ -202,9 +202,9 @@ GRADE90_CLOCK_CHECK_ENV = $(CLOCK_CHECK_ENV) SDC_FILE=$(GRADE90_FUNC_SDC) SHIFT_
   CHECK_DEF=$(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).def HOLD_CELLS="$(GRADE90_CTS_DIR)/hold_cells.txt $(GRADE90_ROUTE_DIR)/hold_cells.txt"
 
 .PHONY: grade90-checks grade90-clock-check grade90-clock-check-bad grade90-check-floorplan grade90-scan-shift
-.PHONY: grade90-scan-shift-bad grade90-power-sources-check
-grade90-checks: grade90-clock-check grade90-clock-check-bad grade90-check-floorplan grade90-scan-shift \
-  grade90-scan-shift-bad grade90-power-sources-check
+.PHONY: grade90-scan-shift-bad grade90-power-sources-check grade90-check-floorplan-bad
+grade90-checks: grade90-clock-check grade90-clock-check-bad grade90-check-floorplan grade90-check-floorplan-bad \
+  grade90-scan-shift grade90-scan-shift-bad grade90-power-sources-check
 
 grade90-clock-check: $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).def $(GRADE90_SCHEDULE)
 	set -o pipefail; env $(GRADE90_CLOCK_CHECK_ENV) SCHEDULE=$(GRADE90_SCHEDULE) \
@@ -234,6 +234,21 @@ grade90-check-floorplan: $(GRADE90_FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(GRADE90_P
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	test ! -s $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).def || env $(CHECK_ENV) FLOW_SETTINGS=$(GRADE90_SETTINGS) CHECK_STAGE=place \
 	  CHECK_DEF=$(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# A core that differs from the grade's settings must fail the check
+grade90-check-floorplan-bad: $(GRADE90_FLOORPLAN_DIR)/$(FLOW_DESIGN).def
+	mkdir -p $(GRADE90_CHECK_DIR)/core_moved
+	sed 's/^set core_size {2983.56 1852.32}$$/set core_size {2983.56 1859.12}/' $(GRADE90_SETTINGS) \
+	  > $(GRADE90_CHECK_DIR)/core_moved/settings.tcl
+	! cmp -s $(GRADE90_SETTINGS) $(GRADE90_CHECK_DIR)/core_moved/settings.tcl
+	if env $(CHECK_ENV) FLOW_SETTINGS=$(GRADE90_CHECK_DIR)/core_moved/settings.tcl CHECK_STAGE=floorplan \
+	  CHECK_DEF=$(GRADE90_FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(GRADE90_CHECK_DIR)/core_moved/run.log 2>&1; then \
+	  echo "$@: the check passed a core other than the settings' one"; exit 1; \
+	fi
+	grep "^MISS" $(GRADE90_CHECK_DIR)/core_moved/run.log
+	grep -q "^MISS  core.size" $(GRADE90_CHECK_DIR)/core_moved/run.log
+	@echo "$@: the check failed on the core, as it should"
 
 grade90-scan-shift: tests/scan_shift_tb.sv scripts/scan_shift.sh $(CHECK_SIMULATE_INPUTS) $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).def
 	$(CHECK_SIMULATE) scripts/scan_shift.sh $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).v $(GRADE90_PLACE_DIR)/scan_chains.txt \

@@ -25,3 +25,9 @@ set antenna_margin 93
 # Sign-off found the scan enable branch of GS_EVEN's write gate and a buffer chain of trial I up to 5%
 # over the 0.5 ns limit at ss, where the stage's own extraction had them just under it.
 set slew_margin 10
+
+# SRAM input drivers
+# Sign-off found a net of trial J into an SRAM pin buffer 2% over the antenna rule, where one diode
+# stood and the repair added none. A buf_6 has twice the input gate area of a buf_4, which halves the
+# antenna ratio of every net into a pin buffer.
+set sram_pin_buffer sky130_fd_sc_hd__buf_6

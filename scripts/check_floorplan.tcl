@@ -58,7 +58,14 @@ foreach inst [$block getInsts] {
   incr cells
 }
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
-if {$stage eq "floorplan"} {
+if {[info exists core_size]} {
+  # A grade that keeps an earlier release's core is held to that core, and its utilization follows.
+  lassign $core_size fixed_width fixed_height
+  item [expr {abs($core_width - $fixed_width) < 0.005 && abs($core_height - $fixed_height) < 0.005}] core.size \
+    [format "core %.2f x %.2f um, the settings' %.2f x %.2f um" $core_width $core_height $fixed_width $fixed_height]
+  puts [format "NOTE  %-24s %.1f%% of the core at the %s stage, %d instances, from the fixed core" utilization \
+    $utilization $stage $cells]
+} elseif {$stage eq "floorplan"} {
   item [expr {abs($utilization - 100 * $core_utilization) <= 2.0}] utilization \
     [format "%.1f%% of the core (cells, taps and macros), target %.0f%% within 2 points" $utilization [expr {100 * $core_utilization}]]
 } else {
