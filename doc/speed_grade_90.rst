@@ -235,9 +235,17 @@ table (ports, pins, pin order, outline, met5 and via4). The standard cells
 are placed afresh. The SRAM clock gates stand 30 um before their pins on the
 branches, and the select registers beside their gates.
 
-At the floorplan, the grade's netlist fills 46.5% of the core (48.0% with
-taps and scan flops), against the 46% that sized the core for 1.0. Placement
-stands at 50%, as in 1.3, so routing is expected to close as it did there.
+At the floorplan, the grade's netlist with taps and scan flops fills 48.2% of
+the core, against the 46% that sized the core for 1.0, since the slot fixes
+the outline; the floorplan check therefore holds the grade to the 1.3 core
+and reports its utilization. Placement stands at about 50%, as in 1.3, so
+routing is expected to close as it did there.
+
+The grade's own settings (``grade90/settings.tcl``) also give the routed ECO
+stage an antenna margin of 93 and a slew margin of 10%, and the SRAM pin
+buffers are ``buf_6``. Sign-off of the trials found two met4 nets up to 4%
+over the antenna rule and pins up to 0.024 ns over the slew limit with the
+settings of release 1.0 (run r17, trials I and J).
 
 Expected size
 -------------

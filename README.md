@@ -27,12 +27,11 @@ slot. At 0.556 m per sample the 12,288 reference samples cover 6.83 km of
 fiber, short of the 7.5 km of the 80 MHz releases' requirement; the
 integration notes give the grade's figures.
 
-**Release 1.4 is not yet signed off.** In the working tree (run r17,
-`runs/r17_grade90_development.rst`) its layout met 11.111 ns with 0.905 ns
-to spare at ss, and sign-off of trial I failed only the antenna check (two
-met4 nets 2 and 4% over the rule), the electrical check (13 pins up to
-0.024 ns over the 0.5 ns slew limit) and the record; the next trial raises
-the routed ECO stage's antenna and slew margins.
+**Release 1.4 is not yet signed off by a release run.** In the working tree
+(run r17, `runs/r17_grade90_development.rst`) its layout met 11.111 ns with
+REF scheduled 0.60 ns early, and the sign-off of its final trial K wrote the
+grade's row of `runs/signoff.csv`; the release run `make signoff` from a clean
+checkout follows.
 
 **Release 1.3** closes three gaps in how the block is tested
 (`doc/eco_test_closure.rst`). A resets run from a random start state failed
