@@ -13,6 +13,20 @@ xcor,setup_slack_ns,1.20036
 xcor,synth_cells,27055
 xcor,timed_endpoints,22306
 xcor,wire_length_um,1.94707e+06
+xcor_90,bench_samples_per_cycle,2
+xcor_90,cell_area_um2,444940
+xcor_90,core_area_um2,5.52651e+06
+xcor_90,die_area_um2,5.62936e+06
+xcor_90,excepted_endpoints,3329
+xcor_90,exceptions,26
+xcor_90,hold_slack_ns,0.050987
+xcor_90,max_delays_ns,51.111
+xcor_90,period_ns,11.111
+xcor_90,power_mw,82.3872
+xcor_90,setup_slack_ns,1.06272
+xcor_90,synth_cells,29557
+xcor_90,timed_endpoints,39032
+xcor_90,wire_length_um,2.20954e+06
 xcor_eco1,bench_samples_per_cycle,2
 xcor_eco1,cell_area_um2,434800
 xcor_eco1,core_area_um2,5.52651e+06
