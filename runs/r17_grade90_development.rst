@@ -73,7 +73,8 @@ I       H, with the flops moved 0.35 ns later           +0.591    n/a        +1.
                                                                              +0.086                           0.687)
 J       I, with ECO antenna margin 93 and slew margin   +0.591    n/a        +1.105 /   47,463    3.727, 0.355 0.60 (0.60,
         10%                                                                  +0.086                           0.687)
-K       J, with ``buf_6`` SRAM pin buffers              see below
+K       J, with ``buf_6`` SRAM pin buffers              +0.591    n/a        see below  47,353    3.726, 0.370 0.60 (0.60,
+                                                                                                              0.687)
 ======= =============================================== ========= ========== ========== ========= =========== ===========
 
 Placed slack is setup at ss in ``func`` with ideal clocks on placement wires;
@@ -201,7 +202,20 @@ buffers for the repair gave the same layout byte for byte.
 
 **K.** The grade's SRAM pin buffers are ``buf_6``, whose input gate area is
 twice that of a ``buf_4`` (0.495 against 0.2475 um2), so the antenna ratio of
-every net into a pin buffer halves.
+every net into a pin buffer halves. The clock check passed all 19 items
+(insertion 3.726 ns, skew 0.370 ns at ss, REF up to 0.103 ns early, hold cells
+306, 0.29%), the clock rule ran on the routed netlist in all 14 runs and
+failed its bad case, and the sign-off with ``--record``
+(``build/signoff/xcor_90``) wrote the grade's row of ``runs/signoff.csv``::
+
+   SIGNOFF PASS xcor_90: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +1.063 ns at ss in ``func`` (+1.976 ns in ``shift``, +7.782 ns in
+``capture``), hold +0.051 ns at ff in every mode, 82.39 mW at tt on the
+workload (goal 90 mW), IR drop 0.329%, 47,353 placed cells, DRC and LVS
+clean. The hand-off read-back of trial J's views equalled sign-off's worst
+slacks to 0.0 ps in all three modes at ss and ff. Trial K's commit, bb5514c,
+is the one that the release run r18 rebuilt.
 
 RTL changes by path class
 -------------------------
