@@ -35,6 +35,12 @@ r14B  e0ff013  sign-off     +0.472             0        +0.051 0        0      c
 r15B  4836d41+ sign-off     +0.395             0        +0.051 0        0      1.3 OR3B trial, electrical fails
 r15D  4836d41+ sign-off     +0.472             0        +0.051 0        0      1.3 NAND3, 75.78 mW, antenna fails
 r16   0e2784d  sign-off     +0.472             0        +0.051 0        0      clean make signoff, four PASS
+r17   0e2784d  1.3 at 11.1  -0.917             n/a      +0.051 n/a      n/a   1.3 layout timed at 11.111 ns
+r17A  a756526+ placement    -0.646 (ideal)     -12.8    n/a    n/a      n/a   grade, 1.3 RTL, 50.0%
+r17B  a756526+ ECO, timing  +0.424             0        +0.019 0        n/a   grade, 1.3 RTL, 44,382 cells
+r17F  efc7dfb  sign-off     +0.905             0        +0.036 0        0      grade RTL, trunk slew fails
+r17I  8886d08  sign-off     +1.103             0        +0.050 0        0      REF 0.60 ns, antenna, slew fail
+r17K  4f31057+ sign-off     +1.063             0        +0.051 0        0      grade, 47,353 cells, PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -69,3 +75,8 @@ working tree, with sign-off runs of trials B and D under their own
 ``--out``) and ``r16_release_1_3.rst`` (one ``make signoff`` on a clean
 checkout of 0e2784d, SIGNOFF PASS for ``xcor``, ``xcor_eco1``, ``xcor_eco2``
 and ``xcor_eco3``). Their WNS is sign-off's at ss in ``func``.
+
+Release 1.4: ``r17_grade90_development.rst`` (the 1.3 layout timed at
+11.111 ns, the grade's trials A to K in the working tree, and the sign-offs
+of trials F, I and K). The r17 rows of the grade give sign-off's WNS at ss in
+``func`` where a sign-off ran, else the stage's own figure.
