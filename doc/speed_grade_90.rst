@@ -256,7 +256,9 @@ estimator stages with their valid bits and the gate and trace register (210),
 the per-lane controls (24), the decoded banks (18) and the per-unit slot
 selects (24). The layout adds taps, scan muxes, SRAM pin buffers, the clock
 tree, repair and antenna diodes as in 1.3, so the grade is expected at about
-45,500 placed cells, with 1.3 at 45,305.
+45,500 placed cells, with 1.3 at 45,305. The antenna margin of 93 in the
+routed ECO stage adds about 2,900 diodes more than the margin of 1.0 would,
+so trial K came to 47,353 placed cells.
 
 Clock tree targets
 ------------------
