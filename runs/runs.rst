@@ -41,6 +41,7 @@ r17B  a756526+ ECO, timing  +0.424             0        +0.019 0        n/a   gr
 r17F  efc7dfb  sign-off     +0.905             0        +0.036 0        0      grade RTL, trunk slew fails
 r17I  8886d08  sign-off     +1.103             0        +0.050 0        0      REF 0.60 ns, antenna, slew fail
 r17K  4f31057+ sign-off     +1.063             0        +0.051 0        0      grade, 47,353 cells, PASS
+r18   bb5514c  sign-off     +1.063             0        +0.051 0        0      clean make signoff, five PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -80,3 +81,6 @@ Release 1.4: ``r17_grade90_development.rst`` (the 1.3 layout timed at
 11.111 ns, the grade's trials A to K in the working tree, and the sign-offs
 of trials F, I and K). The r17 rows of the grade give sign-off's WNS at ss in
 ``func`` where a sign-off ran, else the stage's own figure.
+``r18_release_1_4.rst``: one ``make signoff`` on a clean checkout of bb5514c,
+SIGNOFF PASS for ``xcor``, ``xcor_eco1``, ``xcor_eco2``, ``xcor_eco3`` and
+``xcor_90``; its WNS is that of the grade at ss in ``func``.

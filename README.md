@@ -27,11 +27,16 @@ slot. At 0.556 m per sample the 12,288 reference samples cover 6.83 km of
 fiber, short of the 7.5 km of the 80 MHz releases' requirement; the
 integration notes give the grade's figures.
 
-**Release 1.4 is not yet signed off by a release run.** In the working tree
-(run r17, `runs/r17_grade90_development.rst`) its layout met 11.111 ns with
-REF scheduled 0.60 ns early, and the sign-off of its final trial K wrote the
-grade's row of `runs/signoff.csv`; the release run `make signoff` from a clean
-checkout follows.
+**Release 1.4 is commit bb5514c.** One `make signoff` on a clean checkout of
+that commit, with an empty `build/` folder and the locked limits beside it,
+rebuilt releases 1.0 to 1.3, built the grade, ran each release's checks and
+hand-off views, and ended in **SIGNOFF PASS** for `xcor`, `xcor_eco1`,
+`xcor_eco2`, `xcor_eco3` and `xcor_90`, with the project's checks passing on
+each layout (run r18, `runs/r18_release_1_4.rst`, which also compares 1.3 with
+the grade). The final DEFs of 1.0 to 1.3 equal those of r16 byte for byte.
+The grade's layout is in [doc/images/layout_90.png](doc/images/layout_90.png);
+its development, with the trials that failed, is run r17
+(`runs/r17_grade90_development.rst`). `signoff/pending` is empty.
 
 **Release 1.3** closes three gaps in how the block is tested
 (`doc/eco_test_closure.rst`). A resets run from a random start state failed
@@ -61,7 +66,8 @@ each layout (run r16, `runs/r16_release_1_3.rst`, which also compares 1.2 with
 include (the clock rule on the routed 1.3 netlist and its bad case, and the
 bad cases of the seed script and of the assertion patch's proof); they ran
 right after in the same checkout and build folder and passed. `signoff/pending`
-is empty.
+is empty. Run r18 signed it off again on the release 1.4 commit, with the
+same layout and figures.
 
 **Release 1.2** gates the clocks of the eight SRAM macros to recover power
 (`doc/eco_clock_gating.rst`). Each of the 16 macro clock pins has a latch
@@ -107,8 +113,8 @@ figures again.
 
 ## Targets and results
 
-Figures are from run r16 (release 1.3, the layout of `xcor_eco3`) unless a
-row says otherwise; release 1.2's are in `runs/r14_release_1_2.rst`, 1.1's in
+Figures are from run r16 (release 1.3, the layout of `xcor_eco3`), which run
+r18 gave again, unless a row says otherwise; release 1.2's are in `runs/r14_release_1_2.rst`, 1.1's in
 `runs/r12_release_1_1_clean.rst` and 1.0's in `runs/r08_release_run.rst`, and
 r16 compares 1.2 with 1.3. Timing and power that touch an SRAM rest on its
 typical-only view and are estimates.
@@ -142,33 +148,95 @@ Sign-off's own `clock_skew_ns` figure (0.77 ns) spans every clock sink, the
 early SRAM read clocks of the schedule included; the target applies to the
 flops outside the schedule, which the clock check measures.
 
+### The 90 MHz grade (release 1.4)
+
+Figures are from run r18 (`runs/r18_release_1_4.rst`), the layout of
+`xcor_90`, unless a row says otherwise; the development run r17 gives the
+trials behind them and compares the grade with 1.3 by path class.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| clock | 11.111 ns (90 MHz) at ss 1.60 V 100 C, 5% OCV | setup slack +1.063 ns at ss (func), +1.976 ns (shift), +7.782 ns (capture) | sign-off slack, r18 |
+| hold at ff 1.95 V -40 C, every mode | 0 ns with 0.05 ns uncertainty | +0.051 ns worst over all corners and modes | sign-off slack, r18 |
+| throughput | 2 samples per cycle | 2.0 | bench workload, r18 |
+| latency to the strain FIFO | constant, at most 31 cycles | 27 cycles exactly, every gate word of 14 runs (write rule and RTL assertions); 380.0 to 400.0 ns at the host port | `make grade90-latency`, r18 |
+| resets from a random start | the specification's resets tested from a random start | seeds 1 to 50 pass | `make grade90-reset-seeds`, r18 |
+| R1 speckle allowance | at least 100 words, at most 1 in 20 misled, every seed 1 to 20 | all 20 seeds pass, no misled word | `make grade90-speckle-seeds`, r18 |
+| fiber reach | 7.5 km (the 80 MHz requirement) | 6.83 km: 12,288 samples at 0.556 m; the grade's own requirement gives 6.8 km | plan and integration notes |
+| slot of release 1.3 | same outline, ports, pin shapes and order, met5 and via4 | equal to the 1.3 layout | sign-off frozen, r18 |
+| placed cells | about 37,000 | 47,353 (1.3: 45,305), about 4,100 of them antenna diodes | sign-off placement, r18 |
+| outline | the 1.3 outline | 3003.8 x 1874.1 um; 48.2% of the core at the floorplan, against 46% for the 80 MHz releases | sign-off goals, `make grade90-check-floorplan`, r18 |
+| clk_smp insertion delay | at most 4.0 ns | 3.726 ns at ss, 1.506 ns at ff | clock check, r18 |
+| skew outside the schedule | at most 0.7 ns | 0.370 ns at ss, 0.286 ns at ff (5,798 flops) | clock check, r18 |
+| scheduled offsets | within 0.15 ns | REF 0.60 ns early, worst miss 0.103 ns at ss, 0.078 ns at ff; GS not scheduled (its even split is below zero) | clock check, r18 |
+| hold buffers | under 8% of cell area | 0.29% (306 cells) | clock check, r18 |
+| scan | every flop on a chain | 5,969 of 5,969 scan flops on 8 chains (829 or 830 on `clk_smp`, 165 on `clk_host`), each shifted through | `make grade90-check-floorplan`, `make grade90-scan-shift`, r18 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.329% | sign-off ir, r18 |
+| power | at most 90 mW on the workload (goal of the grade) | 82.4 mW at tt | sign-off power, r18 |
+| SRAM clock rule | as in 1.3 | kept at all 16 pins in every bench run, the scan run and the drain run, on the RTL and the routed netlist | `make grade90-clock-rule`, `make grade90-clock-rule-netlist`, r18 |
+| antenna, DRC, LVS | clean | clean | sign-off, r18 |
+| coverage, mutants | 90%; 85% and 70% | lines 100%, branches 99.6%; 30 of 30, 14 of 20 | sign-off, r18 |
+| surviving mutants | | the 6 survivors proved, three by the proofs of 1.0 and three by the grade's own | `make grade90-mutant-proofs`, r18 |
+| hand-off constraints | stand alone | read back at ss and ff in every mode, equal to sign-off's worst slacks | `make handoff`, r18 |
+
 ## Status
 
-Signed off: release 1.0 (`xcor`, runs r08, r11, r12B, r14B and r16), release
-1.1 (`xcor_eco1`, runs r11, r12B, r14B and r16), release 1.2 (`xcor_eco2`,
-runs r14B and r16) and release 1.3 (`xcor_eco3`, run r16), every sign-off check
-PASS or not applicable:
+Signed off: release 1.0 (`xcor`, runs r08, r11, r12B, r14B, r16 and r18),
+release 1.1 (`xcor_eco1`, runs r11, r12B, r14B, r16 and r18), release 1.2
+(`xcor_eco2`, runs r14B, r16 and r18), release 1.3 (`xcor_eco3`, runs r16 and
+r18) and release 1.4 (`xcor_90`, run r18), every sign-off check PASS or not
+applicable:
 
-- Function: lock, design, bench (11 runs each up to 1.2, 12 in 1.3),
+- Function: lock, design, bench (11 runs each up to 1.2, 12 in 1.3 and 1.4),
   coverage, mutants, gate-level simulation, RTL match and equivalence.
-- Timing: slack in `func` and `shift` at ss, tt and ff, and in 1.3 in
+- Timing: slack in `func` and `shift` at ss, tt and ff, and in 1.3 and 1.4 in
   `capture` too, electrical limits, clocks, crossings, constraints and
   exceptions.
 - Layout: placement, macros, grid, routing, antenna, DRC, LVS, parasitics,
-  power, IR drop, goals, the record, and for 1.1 to 1.3 the frozen table
-  against the layout before the ECO.
+  power, IR drop, goals, the record, and for 1.1 to 1.4 the frozen table
+  against an earlier layout.
 
-The project's own checks pass on all four layouts, and each is seen to fail
+The project's own checks pass on all five layouts, and each is seen to fail
 on its bad-input case: floorplan and scan targets, clock targets (insertion,
 skew, offsets, hold-buffer share), scan shift through every chain, the
 four-state reset check, the feed points of the drop analysis, the frozen
 tables, the logarithm bound, the SRAM clock rule on the RTL and on the routed
 netlist, the resets from random starts, the equivalence of the 1.3 assertion
-patch, and the hand-off read-backs. The enable path report of 1.3 also times
-the chain links of the select registers.
+patch, the grade's constraints against those of 1.3, its FIFO write edge and
+drain run, and the hand-off read-backs. The enable path reports of 1.3 and
+the grade also time the chain links of the select registers.
 
 Open and known weaknesses:
 
+- The 90 MHz grade covers 6.83 km of fiber (12,288 samples at 0.556 m), short
+  of the 7.5 km of the 80 MHz requirement; its own requirement gives 6.8 km,
+  and the memories are full (review V2). The host must take a word at least
+  once in four `clk_host` cycles on average at back-to-back traces (V6).
+- The grade's outline is that of 1.3, so it starts at 48.2% of the core at the
+  floorplan, against the 46% of the 80 MHz releases, and its floorplan check
+  holds it to the 1.3 core instead of the 46% target.
+- The grade's routed ECO stage repairs antennas with a margin of 93 (1.0 to
+  1.3: 90), which adds about 4,100 diodes; two nets of its trials broke the
+  rule at 90, on which the router counted 2.8 and 10.4 times less met4 than
+  sign-off, where most nets show 8.25. The margin was raised for those nets,
+  not derived from a model of the difference.
+- The grade's REF branches reach the even split only because the clock tree
+  stage moves every flop group 0.35 ns later (`flops_follow_schedule`); the
+  trim stage's wire estimate and the clock check's extraction differ by up to
+  about 0.2 ns on a REF pin, so the offsets land up to 0.103 ns early of the
+  schedule, inside the 0.15 ns limit.
+- In sign-off's bench the grade's latency is checked at the ports, within the
+  synchronizer's uncertainty; the exact edge `t0 + 27` is held by the RTL's
+  assertions and by the write rule of `make grade90-latency`, which is bound
+  to the host port and cannot run on the flat netlist. The four-state reset
+  check runs at 12.5 ns, since its bench fixes the period (the check counts
+  cycles, not time).
+- The grade's control mutant score is 14 of 20, exactly the 70% bar; the six
+  survivors are proved equivalent, one of them under the estimator's own
+  gate spacing assertion, which every bench run checks.
+- The sim rule and the clock and write rule runs fail on any ERROR line in a
+  log; that condition has no bad case of its own, and the seed script's bad
+  case shows the same test failing.
 - The SRAM clock rule is checked by the project's own checker, bound to the
   macro in `make eco3-clock-rule` (RTL) and `make eco3-clock-rule-netlist`
   (routed netlist, with every cell starting at 1), as for 1.2. Sign-off's
@@ -198,7 +266,7 @@ Open and known weaknesses:
   removes, is argued from the kit's transistor netlist of the macro; neither
   the SRAM's model nor its typical-only view shows it. The saving itself
   rests on that view, which charges every clock edge the same energy.
-- The layouts keep the REF offset at 0.55 ns. In 1.3 its gates' enables (a
+- The 80 MHz layouts keep the REF offset at 0.55 ns. In 1.3 its gates' enables (a
   NAND3 after the chip select) keep 1.106 ns of setup at ss, against 1.81 ns
   for the read; the even split of the skew schedule would put REF nearer zero
   offset, which would need new pads in six branches.
@@ -248,8 +316,14 @@ the proof of the strain product step, and for release 1.2 the lock, design
 and bench checks of its copy, the clock rule on its RTL with the three bad
 cases, and its mutant proofs, and for release 1.3 the same: the lock, design
 and bench checks of its copy, the clock rule on its RTL with the scan run and
-the five bad cases, and its mutant proofs. It took 780 s on a clean
-checkout of 0e2784d with an empty HOME, beside the release run.
+the five bad cases, and its mutant proofs, and for the 90 MHz grade the check
+of its constraints against those of 1.3 with its bad case, the lock, design
+and bench checks of its copy, synthesis at 11.111 ns, floorplan and placement
+with the floorplan, scan and log checks and the floorplan check's bad case,
+the equivalence of the placed netlist to the grade's RTL and the early
+sign-off on its placed layout. Both placements fit: it took 959 s on a clean
+checkout of bb5514c with an empty HOME, at the lowest priority beside the
+release run r18.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (synthesis,
 floorplan, placement, clock tree, routing, ECO, finish) and runs the
@@ -262,12 +336,16 @@ every SRAM pin and the clock rule on the routed netlist included) and for
 release 1.3 (its mutant proofs, the equivalence of its assertion patch, the
 resets from random starts at seeds 1 to 50, its clock rule runs,
 `make eco3-layout` on the routed 1.2 database and the checks on its layout),
-and writes the hand-off views of all four layouts (`make handoff`: GDS, LEF,
-Liberty for three corners, netlist with and without supplies, SPEF for each
-corner, standalone SDC for each mode, scan chain list) in `build/handoff/`
-and `build/eco1/handoff/` to `build/eco3/handoff/`. Each release's sign-off
+then builds the 90 MHz grade from synthesis to GDS (`make grade90-layout`) and
+runs its checks (its RTL checks, the resets at seeds 1 to 50, speckle at
+seeds 1 to 20, the clock and write rules, the drain run and its mutant proofs
+run in the sign-off lane while release 1.0 is built), and writes the hand-off
+views of all five layouts (`make handoff`: GDS, LEF, Liberty for three
+corners, netlist with and without supplies, SPEF for each corner, standalone
+SDC for each mode, scan chain list) in `build/handoff/`, `build/eco1/handoff/`
+to `build/eco3/handoff/` and `build/grade90/handoff/`. Each release's sign-off
 runs beside the next release's build, one sign-off at a time with 7 threads
-beside the layout's 8. It took 126 minutes in run r16 (7,537 s). Every stage writes
+beside the layout's 8. It took 168 minutes in run r18 (10,080 s). Every stage writes
 under `build/` and is redone when the content of its inputs changes. `make
 speckle-seeds` runs the speckle check over seeds 1 to 20 on releases 1.0 and
 1.1, and `make eco2-speckle-seeds` on release 1.2.
@@ -285,11 +363,12 @@ tool runs each step.
 | `eco/` | release 1.1: RTL and bench patches, the design file of the patched copy, the logarithm tables and its make rules |
 | `eco2/` | release 1.2: RTL and bench patches applied after those of 1.1, the design file of its copy, and its make rules |
 | `eco3/` | release 1.3: the assertion, RTL and bench patches applied after those of 1.2, the design file of its copy, and its make rules |
+| `grade90/` | release 1.4, the 90 MHz grade: RTL and bench patches applied after those of 1.3, the design file of its copy, its layout settings, and its make rules |
 | `tests/` | scan-shift and four-state benches, mutant proofs, the speckle and reset seed scripts, the clock rule checkers of 1.2 and 1.3, and the bad-input cases of the project's checks |
-| `constraints/` | SDC for the modes `func`, `shift` and `capture` |
+| `constraints/` | SDC for the modes `func`, `shift` and `capture`, and in `grade90/` those of the 90 MHz grade, written by `scripts/grade_constraints.sh` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages, the functional ECO of release 1.1, the clock gate ECO of release 1.2 and the test ECO of release 1.3 |
 | `scripts/` | the project's own checks, tables and pictures |
-| `signoff/` | sign-off configurations of the four releases, locked limits, supply feed points, the ECOs' frozen tables and the list of open items |
-| `doc/` | specification, interface specification, release 1.1, 1.2 and 1.3 plans, integration notes, design review, skew schedule, verification |
+| `signoff/` | sign-off configurations of the five releases, locked limits, supply feed points, the ECOs' frozen tables and the list of open items |
+| `doc/` | specification, interface specification, release 1.1, 1.2, 1.3 and 1.4 plans, integration notes, design review, skew schedule, verification |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the flow's tools |
