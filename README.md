@@ -323,7 +323,7 @@ with the floorplan, scan and log checks and the floorplan check's bad case,
 the equivalence of the placed netlist to the grade's RTL and the early
 sign-off on its placed layout. Both placements fit: it took 959 s on a clean
 checkout of bb5514c with an empty HOME, at the lowest priority beside the
-release run r18.
+release run r18, and 787 s on a clean checkout of ad968ff alone.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (synthesis,
 floorplan, placement, clock tree, routing, ECO, finish) and runs the
