@@ -48,6 +48,7 @@ include grade90b0/grade90b0.mk
 include grade90b0/checks.mk
 include grade90b0/spares.mk
 include grade90b0/antenna.mk
+include grade90b1/sources.mk
 
 # Sign-off runs
 SIGNOFF := signoff
