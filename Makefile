@@ -49,6 +49,8 @@ include grade90b0/checks.mk
 include grade90b0/spares.mk
 include grade90b0/antenna.mk
 include grade90b1/sources.mk
+include grade90b1/checks.mk
+include grade90b1/power.mk
 
 # Sign-off runs
 SIGNOFF := signoff
