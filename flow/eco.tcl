@@ -346,10 +346,11 @@ proc route_detail {label} {
 set markers [route_detail eco]
 
 # Repair antennas with margin
-# The router's own check counts 8.19 to 8.25 times less met4 wire than sign-off's check on the
-# same nets (gate areas and required ratios agree), so its met4 ratios read that much lower. A
-# margin m lowers its limit to (1 - m/100) times the rule, and m = 100 (1 - 1/8.25) = 87.9
-# brings that to sign-off's limit; 90 keeps another 18% in hand. A grade's settings may give more.
+# The kit's cell LEF gives the pin of diode_2 a gate area that the platform LEF read by sign-off
+# lacks, so the router counts every diode on a net as one more gate and reads an SRAM pin net with
+# one diode 8.25 times lower than sign-off. A margin m lowers its limit to (1 - m/100) times the
+# rule, and m = 100 (1 - 1/8.25) = 87.9 brings that to sign-off's limit, so 90 keeps another 18% in
+# hand. Nets with more diodes read lower still. A grade's settings may give more.
 if {![info exists antenna_margin]} {
   set antenna_margin 90
 }

@@ -512,9 +512,9 @@ set markers [route_detail eco]
 
 # Repair antennas with margin on the new nets
 # The margin is that of the routed ECO stage of release 1.0, where its reason is given. The router's
-# check reads less met4 than sign-off, so the first round runs even where it finds nothing, since the
-# long chain links run on met4. Every released net is held, so that only the nets of new and changed
-# cells take diodes or bridges.
+# check counts each diode as one more gate and reads nets with diodes below sign-off, so the first
+# round runs even where it finds nothing, since the long chain links run on met4. Every released net
+# is held, so that only the nets of new and changed cells take diodes or bridges.
 set antenna_margin 90
 set new_nets [dict create]
 foreach inst [changed_since $before] {

@@ -16,9 +16,10 @@ set timing_modes {func shift capture}
 set flops_follow_schedule 1
 
 # Antenna margin of the routed ECO stage
-# Sign-off found two met4 nets of trial I 2 and 4% over the rule that the margin of 90 had passed: on
-# those nets the router counted at least 10.4 times less met4 than sign-off, not 8.25. A margin of 93
-# lowers the router's limit to 0.07 times the rule, which covers a factor up to 14.
+# Sign-off found two met4 nets of trial I 2 and 4% over the rule that the margin of 90 had passed. The
+# router counts every diode as one more gate from the kit's cell LEF, so the factor by which it reads
+# a net below sign-off grows with the net's diodes beyond the 8.25 of one diode on an SRAM pin. A
+# margin of 93 lowers the router's limit to 0.07 times the rule, which covers a factor up to 14.
 set antenna_margin 93
 
 # Slew margin of the routed ECO stage
