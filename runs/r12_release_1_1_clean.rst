@@ -12,10 +12,9 @@ that the layouts are built from.
 Two clean checkouts of 3460992 ran it, each with an empty ``build/`` folder
 and eight sign-off threads:
 
-- r12A: a checkout with no locked limits beside it. Its sign-off found
-  nothing to compare (``lock`` not applicable: "there is no ../shared/lock,
-  so nothing was compared"), so it counts 28 and 29 passed. It took
-  4,816 s; ``make`` returned 0.
+- r12A: a checkout with no locked limits beside it. Its sign-off found no
+  locked limits to compare with and gave ``lock`` as not applicable, so it
+  counts 28 and 29 passed. It took 4,816 s; ``make`` returned 0.
 - r12B: a checkout with the locked limits beside it, as a project member's
   is. It took 4,777 s; ``make`` returned 0. Its lock check compared the
   locked files (3 of 3 items for ``xcor``, 2 of 2 for ``xcor_eco1``).
