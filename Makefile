@@ -51,6 +51,7 @@ include grade90b0/antenna.mk
 include grade90b1/sources.mk
 include grade90b1/checks.mk
 include grade90b1/power.mk
+include grade90b1/grade90b1.mk
 
 # Sign-off runs
 SIGNOFF := signoff
