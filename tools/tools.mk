@@ -49,6 +49,12 @@ SIM_NETLIST_START := -initreg 1
 # The caller puts the seed in place of SEED. The testbench keeps its own start values.
 SIM_RANDOM_START := --two-state=random:SEED --two-state-module xcor
 
+# Write the activity of one scope as SAIF
+# The caller puts the file, the scope and the start time in place of FILE, SCOPE and START. The start
+# is in the run's time precision (1 ps for the benches of this project), and the activity ends with
+# the run.
+SIM_ACTIVITY := --activity FILE --activity-scope SCOPE --activity-from START
+
 sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	mkdir -p $(SIM_DIR)
 	$(DESIGN_FIELD) bench plusargs > $(SIM_DIR)/runs.txt
