@@ -232,6 +232,16 @@ def find_spares(layout, units, masters):
     return spares, strangers
 
 
+# Read the spares that a change took
+# Every field of the list that names a spare counts, whatever its column.
+def read_used(path, spares):
+    used = set()
+    with open(path, newline="") as file:
+        for row in csv.reader(line for line in file if not line.startswith("#")):
+            used.update(field.strip() for field in row if field.strip() in spares)
+    return used
+
+
 # Find the driver of a net
 def driver_of(layout, masters, net):
     for component, pin in layout["nets"].get(net, []):
@@ -371,15 +381,30 @@ def check(arguments):
         return 1
     spares, strangers = find_spares(layout, units, masters)
     print(f"spare_cells: {len(spares)} spare cells found")
+    used = {}
+    if arguments.used:
+        taken = read_used(arguments.used, spares)
+        used = {name: spares.pop(name) for name in sorted(taken)}
+        print(f"spare_cells: {len(used)} spare cells taken by the change in {arguments.used}")
+        report.item(bool(used), "used.list", f"{len(used)} spares named as taken" if used
+                    else f"no spare of the layout is named in {arguments.used}")
 
     # Count by unit and kind
+    # Spares that a change took are counted apart, so the table's count is those left plus those taken.
     counts = {}
     for spare in spares.values():
         counts[(spare["unit"], spare["master"])] = counts.get((spare["unit"], spare["master"]), 0) + 1
+    taken = {}
+    for spare in used.values():
+        taken[(spare["unit"], spare["master"])] = taken.get((spare["unit"], spare["master"]), 0) + 1
     for unit, expected in units.items():
         for kind, count in expected["kinds"].items():
             found = counts.pop((unit, kind), 0)
-            report.item(found == count, f"count.{unit}.{short(kind)}", f"{found} of {count}")
+            if used:
+                took = taken.get((unit, kind), 0)
+                report.item(found == count - took, f"count.{unit}.{short(kind)}", f"{found} left of {count}, {took} taken")
+            else:
+                report.item(found == count, f"count.{unit}.{short(kind)}", f"{found} of {count}")
     report.item(not counts and not strangers, "count.unexpected",
                 "no other spare cells" if not counts and not strangers else
                 listed(strangers + [f"{unit}.{short(kind)}:{count}" for (unit, kind), count in counts.items()]))
@@ -390,7 +415,7 @@ def check(arguments):
 
     # Clusters
     clusters = {}
-    for name, spare in spares.items():
+    for name, spare in list(spares.items()) + list(used.items()):
         clusters.setdefault((spare["unit"], spare["cluster"]), []).append(name)
     for unit, expected in units.items():
         found = sorted(cluster for (owner, cluster) in clusters if owner == unit)
@@ -485,6 +510,49 @@ def check(arguments):
     report.item(not unenabled, "flops.scan_enable", f"{len(flops)} flops on scan_en"
                 if not unenabled else "flops off scan_en: " + listed(unenabled))
 
+    # Spares that the change took
+    # Each must have left its cluster's tie on every input but a flop's clock and scan pins, and drive a
+    # net. Taken flops stay on their chain.
+    if used:
+        tied = []
+        idle = []
+        for name, spare in used.items():
+            pins = masters[spare["master"]]["pins"]
+            flop = "SCD" in pins
+            tie = ties.get((spare["unit"], spare["cluster"]), [None])[0]
+            for pin, (direction, use) in pins.items():
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = layout["pin_net"].get((name, pin))
+                if direction == "INPUT" and not (flop and pin in ("CLK", "SCE", "SCD")):
+                    if net is None or (tie is not None and (driver_of(layout, masters, net) or (None,))[0] == tie):
+                        tied.append(f"{name}/{pin}")
+                elif direction == "OUTPUT" and (net is None or len(layout["nets"][net]) < 2 +
+                                                (1 if flop and pin == "Q" else 0)):
+                    idle.append(f"{name}/{pin}")
+            if flop and (name not in chains or source_port(layout, masters, name, "SCE") != "scan_en"):
+                idle.append(f"{name}:off its chain")
+        report.item(not tied, "used.inputs", f"every input of {len(used)} taken spares off its tie" if not tied
+                    else "taken spares' inputs still tied or open: " + listed(tied))
+        report.item(not idle, "used.outputs", f"every output of {len(used)} taken spares drives logic" if not idle
+                    else "taken spares that drive nothing or left their chain: " + listed(idle))
+        print("spare_cells: spares left by cluster and kind")
+        left = {}
+        for spare in spares.values():
+            key = (spare["unit"], spare["cluster"])
+            left.setdefault(key, {})
+            left[key][short(spare["master"])] = left[key].get(short(spare["master"]), 0) + 1
+        for spare in used.values():
+            key = (spare["unit"], spare["cluster"])
+            left.setdefault(key, {})
+            left[key].setdefault(short(spare["master"]), 0)
+        for name in sorted(used):
+            print(f"  taken  {name:<40} {short(used[name]['master'])}")
+        for (unit, cluster) in sorted(key for key in left if any(spare["unit"] == key[0] and spare["cluster"] == key[1]
+                                                                 for spare in used.values())):
+            kinds = left[(unit, cluster)]
+            print(f"  left   {unit}.{cluster:<4} " + " ".join(f"{kind}:{count}" for kind, count in sorted(kinds.items())))
+
     # Reach of each unit's cells
     # Every spare must lie within the reach of a cell of its unit. Pin patterns take the cell's box.
     regions = unit_regions(layout, masters, units)
@@ -574,10 +642,14 @@ def hand_off(arguments):
         fail(f"{arguments.def_file} has no spare cells")
     if strangers:
         fail(f"cells named as spares that the table does not hold: {listed(strangers)}")
+    used = read_used(arguments.used, spares) if arguments.used else None
+    if used is not None and not used:
+        fail(f"no spare of {arguments.def_file} is named in {arguments.used}")
     with open(arguments.output, "w", newline="") as output:
         output.write(f"# Generated by scripts/spare_cells.py from {arguments.def_file}; do not edit\n")
         writer = csv.writer(output)
-        writer.writerow(["name", "kind", "x_um", "y_um", "orientation", "unit", "cluster", "inputs"])
+        writer.writerow(["name", "kind", "x_um", "y_um", "orientation", "unit", "cluster", "inputs"] +
+                        (["state"] if used is not None else []))
         order = list(units)
         for name in sorted(spares, key=lambda name: (order.index(spares[name]["unit"]), spares[name]["cluster"], name)):
             spare = spares[name]
@@ -585,7 +657,8 @@ def hand_off(arguments):
             inputs = [f"{pin}={layout['pin_net'].get((name, pin), 'open')}" for pin, (direction, use) in sorted(pins.items())
                       if direction == "INPUT" and use not in ("POWER", "GROUND")]
             writer.writerow([name, spare["master"], f"{spare['x']:.3f}", f"{spare['y']:.3f}", spare["orient"],
-                             spare["unit"], spare["cluster"], " ".join(inputs)])
+                             spare["unit"], spare["cluster"], " ".join(inputs)] +
+                            ([("taken" if name in used else "left")] if used is not None else []))
     print(f"spare_cells: {len(spares)} spare cells listed in {arguments.output}")
     return 0
 
@@ -631,9 +704,11 @@ def main():
     checking = modes.add_parser("check", help="check the spare cells of a DEF against the expected table")
     checking.add_argument("def_file")
     checking.add_argument("--chains", required=True, help="scan chain list of the placement stage")
+    checking.add_argument("--used", help="list whose fields name the spares that a change took")
     listing = modes.add_parser("list", help="write the hand-off list of spare cells")
     listing.add_argument("def_file")
     listing.add_argument("--output", required=True)
+    listing.add_argument("--used", help="list whose fields name the spares that a change took")
     for mode in (checking, listing):
         mode.add_argument("--expected", required=True, help="expected table of spare cells")
         mode.add_argument("--lef", action="append", required=True, help="LEF file of cells or macros, once for each")
