@@ -69,3 +69,86 @@ grade90b1-held-reset-netlist: $(GRADE90B1_HELD_INPUTS)
 	$(call grade90b1_held_run,$(GRADE90B1_HELD_DIR)/netlist/b1.log,$(GRADE90_SIMULATE) $(SIM_NETLIST_START) $(ECO2_SRAM_MODEL) \
 	  $(GRADE90B1_HELD_B1_NETLIST),+release_cycles=$(GRADE90B1_HELD_RELEASE) +max_pulses=$(GRADE90B1_HELD_LIMIT),pass,$@)
 	@echo "$@: B1's routed netlist held every macro clock pin to at most $(GRADE90B1_HELD_LIMIT) pulse in the held reset, and B0's failed that limit at all 16 pins"
+
+# Activity of the held reset
+# A power run ends at the last held edge without a release, and its activity starts after
+# GRADE90B1_HELD_SKIP edges, so that it covers the steady held reset alone. Its pulse limit is the
+# number of held edges, since the targets above judge the pulses. The start is given in picoseconds.
+GRADE90B1_HELD_SKIP := 100
+GRADE90B1_HELD_WINDOW := $(shell echo $$(($(GRADE90B1_HELD_CYCLES) - $(GRADE90B1_HELD_SKIP))))
+GRADE90B1_HELD_START := $(shell python3 -c 'print(round($(GRADE90B1_HELD_SKIP) * $(GRADE90_PERIOD_NS) * 1000))')
+GRADE90B1_HELD_ACTIVITY = $(subst FILE,$(1),$(subst SCOPE,held_reset_tb.dut,$(subst START,$(GRADE90B1_HELD_START),$(SIM_ACTIVITY))))
+
+# Power at the typical corner
+# The script extracts the layout with the typical rules, as the hand-off does for tt_025C_1v80, and reads
+# the SRAM's typical view that the flow reads.
+GRADE90B1_HELD_POWER_DIR := $(GRADE90B1_HELD_DIR)/power
+GRADE90B1_HELD_B0_POWER_DIR := $(GRADE90B1_HELD_POWER_DIR)/b0
+GRADE90B1_HELD_B1_POWER_DIR := $(GRADE90B1_HELD_POWER_DIR)/b1
+GRADE90B1_HELD_THREADS := 4
+GRADE90B1_HELD_POWER_ENV = TECH_LEF=$(FLOW_TECH_LEF) SC_LEF=$(FLOW_CELL_LEF) ADDITIONAL_LEFS=$(SRAM_LEF) \
+  LIB_FILES=$(HANDOFF_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib ADDITIONAL_LIBS=$(SRAM_FLOW_LIB) \
+  RC_RULES=$(HANDOFF_RC_DIR)/rules.openrcx.sky130A.$(HANDOFF_RC_tt_025C_1v80).calibre SDC_FILE=$(GRADE90_FUNC_SDC) \
+  SAIF_SCOPE=held_reset_tb/dut
+
+# Run and measure one layout. Arguments: folder, netlist, layout.
+define grade90b1_held_power_rules
+$(1)/inputs.sha: grade90b1-always $(GRADE90B1_HELD_INPUTS) $(SRAM_FLOW_LIB)
+	@test -s $(2) || { echo "$$@: no netlist $(2), build that layout first"; exit 1; }
+	@test -s $(3) || { echo "$$@: no layout $(3), build that layout first"; exit 1; }
+	@scripts/stamp.sh $$@ $(2) $(3) $(GRADE90B1_HELD_BENCH) $(ECO2_SRAM_MODEL) $(SRAM_FLOW_LIB) $(GRADE90_FUNC_SDC) \
+	  scripts/held_reset_power.tcl grade90b1/power.mk
+
+$(1)/activity.saif: $(1)/inputs.sha
+	rm -f $$@
+	$$(call grade90b1_held_run,$(1)/run.log,$(GRADE90_SIMULATE) $(SIM_NETLIST_START) $(ECO2_SRAM_MODEL) $(2) \
+	  $$(call GRADE90B1_HELD_ACTIVITY,$$@),+release_cycles=0 +max_pulses=$(GRADE90B1_HELD_CYCLES),pass,$$@)
+	test -s $$@
+
+$(1)/figures.txt: $(1)/activity.saif
+	rm -f $$@
+	set -o pipefail; env $(GRADE90B1_HELD_POWER_ENV) FINAL_DEF=$(3) SAIF_FILE=$$< RESULTS_DIR=$(1) \
+	  $(OPENROAD) -no_init -threads $(GRADE90B1_HELD_THREADS) -exit scripts/held_reset_power.tcl 2>&1 | tee $(1)/power.log
+	test -s $$@
+	grep -qx 'window_cycles $(GRADE90B1_HELD_WINDOW)' $$@ || \
+	  { echo "$$@: the activity does not cover $(GRADE90B1_HELD_WINDOW) held edges"; exit 1; }
+endef
+$(eval $(call grade90b1_held_power_rules,$(GRADE90B1_HELD_B0_POWER_DIR),$(GRADE90B1_HELD_B0_NETLIST),$(GRADE90B1_HELD_B0_DEF)))
+$(eval $(call grade90b1_held_power_rules,$(GRADE90B1_HELD_B1_POWER_DIR),$(GRADE90B1_HELD_B1_NETLIST),$(GRADE90B1_HELD_B1_DEF)))
+
+# Macro clock power of B1 against B0
+# The macro clock power is the internal power of the eight macros, which the SRAM view puts on their
+# clock pins alone. B1's must be at most one tenth of B0's.
+GRADE90B1_HELD_FIGURE = $$(awk '$$1 == "$(2)" { print $$2 }' $(1))
+
+.PHONY: grade90b1-held-reset-power grade90b1-held-reset-power-bad
+grade90b1-held-reset-power: $(GRADE90B1_HELD_B0_POWER_DIR)/figures.txt $(GRADE90B1_HELD_B1_POWER_DIR)/figures.txt
+	@echo "$@: power in a held reset of $(GRADE90B1_HELD_WINDOW) clk_smp cycles at tt_025C_1v80, in mW"
+	@echo "$@: estimates, because the SRAM has a typical view only"
+	@printf '%-8s %-34s %10s %12s %12s %12s\n' revision layout total macro_clock macros_total clock_gates
+	@printf '%-8s %-34s %10s %12s %12s %12s\n' B0 $(GRADE90B1_HELD_B0_DEF) \
+	  $(call GRADE90B1_HELD_FIGURE,$<,total_mw) $(call GRADE90B1_HELD_FIGURE,$<,macro_clock_mw) \
+	  $(call GRADE90B1_HELD_FIGURE,$<,macro_total_mw) $(call GRADE90B1_HELD_FIGURE,$<,sram_clock_gates_mw)
+	@printf '%-8s %-34s %10s %12s %12s %12s\n' B1 $(GRADE90B1_HELD_B1_DEF) \
+	  $(call GRADE90B1_HELD_FIGURE,$(word 2,$^),total_mw) $(call GRADE90B1_HELD_FIGURE,$(word 2,$^),macro_clock_mw) \
+	  $(call GRADE90B1_HELD_FIGURE,$(word 2,$^),macro_total_mw) $(call GRADE90B1_HELD_FIGURE,$(word 2,$^),sram_clock_gates_mw)
+	before=$(call GRADE90B1_HELD_FIGURE,$<,macro_clock_mw); after=$(call GRADE90B1_HELD_FIGURE,$(word 2,$^),macro_clock_mw); \
+	  awk -v before="$$before" -v after="$$after" 'BEGIN { exit !(before ~ /^[0-9.]+$$/ && after ~ /^[0-9.]+$$/) }' || \
+	    { echo "$@: a macro clock figure is missing"; exit 1; }; \
+	  awk -v before="$$before" -v after="$$after" 'BEGIN { exit !(before > 0 && after <= before / 10) }' || \
+	    { echo "$@: FAIL B1's macro clock power, $$after mW, is more than one tenth of B0's, $$before mW"; exit 1; }; \
+	  echo "$@: B1's macro clock power, $$after mW, is at most one tenth of B0's, $$before mW (estimates)"
+
+# B0 in B1's place must fail the check
+grade90b1-held-reset-power-bad: $(GRADE90B1_HELD_B0_POWER_DIR)/figures.txt
+	rm -rf $(GRADE90B1_HELD_DIR)/power_bad
+	mkdir -p $(GRADE90B1_HELD_DIR)/power_bad
+	if $(MAKE) --no-print-directory grade90b1-held-reset-power GRADE90B1_HELD_B1_NETLIST=$(GRADE90B1_HELD_B0_NETLIST) \
+	  GRADE90B1_HELD_B1_DEF=$(GRADE90B1_HELD_B0_DEF) GRADE90B1_HELD_B1_POWER_DIR=$(GRADE90B1_HELD_DIR)/power_bad/b1 \
+	  > $(GRADE90B1_HELD_DIR)/power_bad/run.log 2>&1; then \
+	  tail -n 20 $(GRADE90B1_HELD_DIR)/power_bad/run.log; echo "$@: the check passed B0 in B1's place"; exit 1; \
+	fi
+	grep '^grade90b1-held-reset-power: ' $(GRADE90B1_HELD_DIR)/power_bad/run.log
+	grep -q "^grade90b1-held-reset-power: FAIL B1's macro clock power, .* is more than one tenth of B0's" \
+	  $(GRADE90B1_HELD_DIR)/power_bad/run.log
+	@echo "$@: the check failed B0 in B1's place, as it should"
