@@ -145,12 +145,20 @@ Hold each pin low for at least 100 ns with both clocks running (eight
 ``clk_smp`` and five ``clk_host`` cycles). That length covers the other
 domain's synchronizer and the clearing of the FIFO pointers. Assert both pins
 after power-up and after every scan test session, before operation. From
-release 1.3 the reset also closes every SRAM row: each SRAM clock pin pulses
-at every ``clk_smp`` edge in reset, with its chip select high. The SRAMs then
-draw about 35 mW of clock power (typical view) for as long as ``rst_smp_n``
-is held low with ``clk_smp`` running, so stop ``clk_smp`` during a long
-reset. That costs nothing, since the two edges after the release still find
-the core in reset and pulse every pin. The
+release 1.3 the reset also closes every SRAM row. In releases 1.3 to 1.5 each
+SRAM clock pin pulses at every ``clk_smp`` edge in reset, with its chip
+select high, so the SRAMs draw clock power for as long as ``rst_smp_n`` is
+held low with ``clk_smp`` running (39.8 mW at 90 MHz on B0's routed netlist,
+typical view, an estimate), and you should stop ``clk_smp`` during a long
+reset with those releases. From release 1.6 (revision B1) you need not. A
+pin then pulses at most once while the reset is held, at its first edge and
+only to close an access of the edge before, and once more at the first edge
+after the core leaves reset (``E0 + 2``), which meets every chip select high
+and closes every row. A reset held for 10,000 cycles gives each pin at most
+one pulse, and the SRAMs' clock power in it falls to 0.00 mW on B1's routed
+netlist (typical view, an estimate). This holds with ``clk_smp`` stopped
+during the reset too, as long as it runs for the three edges after the
+release. The
 *Oswestry-XCOR interface specification* (Resets) gives what each reset does,
 and the *Oswestry-XCOR specification* (Start-up) gives the 400 ``clk_smp``
 cycles after the release before a trigger is accepted.

@@ -445,6 +445,29 @@ port may write into it, until the port's next pulse, at the latest the first
 edge of the next reset. The SRAM contents after scan are undefined, as
 before, and the block is reset after scan test.
 
+From release 1.6 (revision B1 of the 90 MHz grade), the reset term of each
+enable is ``rst_n & ~reset_q`` in place of ``~rst_n``: ``~csb0 | select0_q |
+release_edge`` for ``clk0`` and ``~csb1 | select1_q | release_edge`` for
+``clk1``. ``reset_q`` is a register on the free ``clk_smp`` with no reset of
+its own that loads ``rst_n`` at every edge, so ``release_edge`` is 1 only in
+the cycle after the first edge at which the core is out of reset. In ``func``
+and in capture cycles a pin therefore pulses at a ``clk_smp`` edge exactly
+when its chip select is low at that edge, when its select register holds 1,
+or when ``rst_n`` was 1 before that edge and 0 before the edge before, and at
+no other edge. In ``func`` the last case is edge ``E0 + 2`` (`Start-up`_), the
+first edge after the core leaves reset, and it meets every chip select high,
+since the sweep's first write is at ``E0 + 3``. While ``rst_smp_n`` is held
+low a pin pulses at most once, at the first edge of the reset and only where
+its select register holds 1, however long the reset lasts. Every reset thus
+gives each pin at most two pulses, one at its first edge and one at
+``E0 + 2``, and after ``E0 + 2`` every row is closed and every select register
+holds 0, whatever state power-up, a random start or scan shift left and also
+where ``clk_smp`` stopped during the reset. No term of the enable changes but
+at a ``clk_smp`` edge, except a chip select that the reset's assertion raises
+in a cycle that selects the port. In capture cycles ``rst_n`` is the reset
+pin, so a pin pulses at the second capture edge after the tester raises
+``rst_smp_n``. Scan shift keeps the rule of 1.3.
+
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
