@@ -511,3 +511,173 @@ B13  The comments of ``flow/eco.tcl`` and of      minor    None: they build rele
      the grade's settings still give the old               stay as they are; B0's plan and settings
      cause, 8.25 times less met4.                          give the cause.
 ==== ============================================ ======== ============================================ ==========================================
+
+Release 1.6
+-----------
+
+The plan of revision B1 (*Release 1.6: revision B1 of the 90 MHz grade*) was
+reviewed by a reviewer who had no part in it and got the requirements, the
+specification, the integration notes, the interface specification, the plans
+of B0 and B1, the RTL patch, the metal ECO script with its edits and log, and
+the spare check. The reviewer worked through a reset asserted in each phase of
+``clk_smp`` with an access in the cycle before, a reset held for 10,000
+cycles, power-up into reset from X and from a random state with ``clk_smp``
+running and stopped, scan shift followed by capture and a reset, each reset
+alone and both together at the minimum length, and the spares against their
+reach, hold at ff and the antenna rule. The figures below come from the layout
+that ``make grade90b1-eco`` leaves, timed again with the slow extraction rules
+at ss and the fast ones at ff as sign-off extracts them, and from a short
+simulation of the reset synchronizer with one bank. The review found P1 to P8
+and confirmed the cases of P9 to P13; P1 is serious.
+
+==== ============================================ ======== ============================================ ==========================================
+id   failing case                                 severity fix, or the reason for none                  covered by
+==== ============================================ ======== ============================================ ==========================================
+P1   The ECO breaks the transition limit of 0.5   serious  Open: the sites must be laid out again so    ``make grade90b1-eco`` (a slew and
+     ns that all three SDCs set, on 11 of its 38           that no long net hangs on a small cell. Take capacitance check is to be added);
+     nets: 36 pins at ss and 9 at ff, and                  one NOR2 for each gate from that gate's own  sign-off ``electrical`` of
+     ``spare_host_1_nor2_1_1`` drives 0.07 pF              SRAM cluster (two ``nor2_1`` within 35 um of ``signoff/xcor_90_b1.toml``
+     against its Liberty limit of 0.05 pF, so              every gate), so that the long wires are the
+     sign-off's electrical check fails. A                  inverter's B0 net and ``reset_q``, put a
+     ``nor2_1`` drives each release net 54 to 255          cluster ``buf_4`` or ``buf_8`` beside each
+     um to two or three OR3 inputs (1.93 ns at             taken flop, and take the nearer flop at site
+     the GS ``clk1`` gates, 1.17 ns at GS even             1 (P6). The ECO stage must report slew and
+     ``clk0``), an ``sdfxtp_1`` drives up to 501           capacitance on the changed nets and fail on
+     um of chain link and NOR2 input (1.21 ns at           a violator, with a bad case, and the plan
+     ``spare_config_0_sdfxtp_1_0/Q``), and the D           must give the figures, the new goal of
+     wire of ``spare_lanes_0_sdfxtp_1_0`` takes            ``nets_rerouted`` and the timing of the
+     B0's reset branch ``net12313`` to 0.52 ns.            rebuilt sites.
+     B0's final layout, timed in the same way,
+     has no violator. The plan adds no buffer and
+     gives no slew, and the ECO stage reports
+     none.
+P2   ``rst_smp_n`` asserted again in the cycle    minor    Open: the plan, the specification (SRAM      argued only; no simulation models the
+     after the core leaves reset, between E0+1             clock pins) and the comment in ``xcor_sram`` gate's setup window or the macro's pulse
+     and E0+2. There ``reset_q`` is still 0 and            state the case beside the one of T5. Every   width
+     ``release_edge`` 1 at all 16 gates, so the            chip select is high in that cycle, the pulse
+     assertion lowers the enable of every idle             at E0+2 of the next release closes every
+     gate untimed, and inside the setup window             row, and no output after a reset depends on
+     before E0+2 every SRAM pin can give a narrow          old SRAM contents, so no change to the
+     pulse. In the short simulation the enable of          design is needed. The interface
+     an idle bank fell 4.111 ns and 1.111 ns               specification (Resets) may give
+     before E0+2 for assertions 7 ns and 10 ns             ``rst_smp_n`` a minimum high time of three
+     after E0+1. The plan and the RTL comment say          ``clk_smp`` cycles (34 ns at 11.111 ns),
+     that no idle gate sees its enable move, and           which keeps every assertion after E0+2.
+     the interface specification sets no minimum
+     high time. B0 was exposed at every
+     assertion, and its rising ``~rst_n`` covered
+     an access that starts in the cycle of the
+     reset only where it reached the OR3 before
+     the cleared chip select.
+P3   The plan says that in capture a pin pulses   minor    Open: the plan and the specification give    ``make grade90b1-clock-rule-netlist``
+     at the second capture edge after the tester           the first capture edge, and the rule stated  (scan run on the routed netlist);
+     raises ``rst_smp_n``. Its own rule                    by the value that ``reset_q`` holds (the     ``make grade90b1-clock-rule``
+     (``rst_n`` 1 before the edge and 0 before             core reset at the edge before, or what shift
+     the one before) gives the first, and so did           left in it), with the first edge after shift
+     the short simulation with the pin raised 5            named as the one where RTL and netlist
+     ns after an edge. The rule also misses the            differ.
+     first capture edge after shift in the
+     layout. There the ``reset_q`` flops are on
+     the chains, so every gate whose flop shifted
+     a 0 pulses at that edge with the pin held
+     high throughout. The RTL, whose ``reset_q``
+     is no scan flop, never does (its scan run
+     has 16 first cycles after shift with 0
+     pulses), and the checker allows it by
+     judging that edge on the chip select alone.
+P4   The ECO stage extracts with the slow rules   minor    Open: the stage extracts each corner with    ``make grade90b1-eco``,
+     only, so its 0.703 ns of hold at ff is on             its own rules, as the enable path check      ``make grade90b1-enable-paths``; sign-off
+     max wires, where sign-off times ff on min             does, and reports the D endpoints too, and   hold of ``signoff/xcor_90_b1.toml``
+     wires, and it reports only paths through the          the plan gives the min-wire figures. The
+     OR3 inputs, not the seven new D endpoints of          margin stays positive, so no repair is
+     the taken flops. On min wires the worst is            needed.
+     0.620 ns at ``spare_lanes_0_sdfxtp_1_0/D``
+     (from ``u_smp_reset.stage_q[1]``) and 0.637
+     ns through
+     ``spare_sram_gates_7_nor2_1_1/B``. The
+     plan's statement that the stage times on
+     wires extracted with sign-off's rules holds
+     at ss only.
+P5   After detailed routing ``release_edge_0``    minor    Open: the stage prints the worst ratio of    ``make grade90b1-eco``; sign-off
+     stands at 93% of the met1 side-area ratio             the changed nets and the plan gives it.      ``antenna`` of ``signoff/xcor_90_b1.toml``
+     (372 of 400, at the OR3 input of GS even              Where a net stays above 90%, a jumper or one
+     ``clk0``), above the 90% at which the                 of the two ``diode_2`` of its cluster (about
+     stage's repair (margin 10) aims and above             20 um from the NOR2 of site 0) mends it. The
+     B0's worst of about 90%. The next are                 sites of P1 change these nets in any case.
+     ``net12313`` at 72% on met3 and the chain
+     link of ``spare_fir_0_sdfxtp_1_1`` at 66% on
+     met4. The plan says only that no violation
+     is left.
+P6   Three taken flops lie 417, 501 and 451 um    minor    Open: the plan states where the reach is     ``make grade90b1-spare-check`` (kinds
+     from their NOR2 and 225, 353 and 151 um from          exceeded and why, takes the nearer flop at   taken and left); the reach itself argued
+     the nearest cell of their site, and three             site 1, and says that a later fix at the     only
+     NOR2 cells lie 209, 304 and 402 um from               west REF gates that needs a free-clock
+     their inverter, where B0 sized the clusters           register has only the ``sdfrtp_1`` of
+     for a reach of 200 um. The plan does not say          ``fir_0`` near. The plan of the next base
+     so or give the cost (P1). At site 1                   notes that the SRAM clusters hold no flop on
+     ``spare_host_1_sdfxtp_1_1``, a ``clk_smp``            the free clock.
+     flop on chain 6, lies 12 um from the NOR2
+     and 221 um from the inverter, against 417
+     and 225 um for the flop taken. B1 also takes
+     both ``sdfxtp_1`` of ``fir_0``, the nearest
+     free-clock flops (423 to 555 um) to six of
+     the eight west REF gates, and the next lie
+     593 to 639 um from them.
+P7   Counts and figures of the plan. The change   minor    Open: the plan gives 10 tie nets, 2.872 ns,  sign-off ``nets_rerouted`` of
+     touches 10 tie nets, not 11, since ``fir_0``          and the spares that were first chosen and    ``signoff/xcor_90_b1.toml``; document
+     gives the flops of sites 3 and 5 from one             those taken, by name.                        review
+     tie net, so its list adds up to 39 where the
+     log and the goal have 38. B0's ECO stage
+     gives 2.872 ns for the shift path, not 2.864
+     ns. The text names the lanes clusters 0 and
+     2 where the sites take spares of clusters 3
+     and 0.
+P8   The specification (SRAM clock pins) still    minor    Open: the plan lists the changes, a B1       document review
+     gives the rule of 1.3, a pulse at every edge          paragraph in the specification's SRAM clock
+     in reset and the two edges after the                  pins with the rule, E0+2 and the cases of P2
+     release, and the integration notes (Resets)           and P3, and a Revision B1 section in the
+     still ask you to stop ``clk_smp`` in a long           integration notes that gives at most one
+     reset because E0 and E0+1 pulse every pin,            pulse a pin in a held reset and drops the
+     which B1 no longer does. The plan cites the           advice to stop ``clk_smp``.
+     rule as the specification's from release 1.6
+     on but names no change to either document.
+P9   The first edge after the core leaves reset   none     None: the plan is right.                     ``make grade90b1-clock-rule`` (every
+     and the sweep's first write. The timer                                                             release edge pulses at a high chip
+     resets to 511 and wraps to 0 at E0+2, so                                                           select); ``make grade90b1-reset-seeds``
+     ``sweep`` (count below 384) lowers both GS
+     ``csb0`` for E0+3. Every other chip select
+     comes from a register that the core reset
+     clears (``decide_valid``, ``prefetch``, the
+     pipeline valid bits behind ``trace_pair``,
+     ``write_active``) or from the timer at 511
+     (``prefetch_state`` at count 376), so every
+     select, REF reads and writes included, is
+     high at E0+2.
+P10  A reset asserted at 12 phases from 0.5 to    none     None: in the short simulation each pin       ``make grade90b1-held-reset``,
+     11.06 ns after an edge that selected both             pulsed once to close the access, never again ``grade90b1-held-reset-netlist`` and
+     ports of a bank, a reset held for 10,000              in the reset, and once at E0+2, also after   ``grade90b1-held-reset-power``;
+     cycles, and each reset alone and both                 10,000 cycles in reset. ``rst_host_n``       ``make grade90b1-reset-seeds``
+     together at the minimum length of 9 cycles.           reaches no SRAM gate.
+P11  Power-up into reset from X and from a random none     None: ``release_edge`` is 0 whatever         ``make grade90b1-xstate``;
+     state, with ``clk_smp`` running and stopped.          ``reset_q`` holds while ``rst_n`` is 0, so a ``make grade90b1-reset-seeds``; the resets
+     The asynchronous assertion may also leave             metastable ``reset_q`` reaches no gate. A    with ``clk_smp`` stopped in
+     ``reset_q`` metastable, since it samples              pin pulses at the first edge where its       ``make grade90b1-clock-rule``
+     ``rst_n`` as data.                                    select register holds 1 (with ``clk_smp``
+                                                           stopped, at E0) and every pin at E0+2.
+P12  Scan shift, then capture, then the reset     none     None: ``test_mode`` falls while both pins    ``make grade90b1-clock-rule`` and
+     that ends the session, and the argument that          are low, so ``rst_n`` stays 0, and E0+2      ``grade90b1-clock-rule-netlist`` (scan
+     no register may learn of the release before           closes every row that shift or capture       run); sign-off ``crossings`` of
+     E0+2.                                                 opened. Sign-off's synchronizer scheme lets  ``signoff/xcor_90_b1.toml``
+                                                           every stage but the last feed only the next
+                                                           flop, and the pin is asynchronous, so the
+                                                           argument holds.
+P13  The other figures of the change: the         none     None: each agrees with the ECO log and the   ``make grade90b1-eco``;
+     distances of the site table, 44 pin changes,          layout.                                      ``make grade90b1-spare-check``;
+     0 changed cells, 3.057 ns of setup at ss in                                                        ``make grade90b1-layout-checks``
+     ``func`` from ``u_smp_reset.stage_q[1]``
+     through the NOR2 of GS odd ``clk1``, 19.404
+     ns in ``capture``, and 1.872 ns in
+     ``shift``, where the worst path of the mode
+     is ``rst_smp_n`` to the GATE of GS odd
+     ``clk1``.
+==== ============================================ ======== ============================================ ==========================================
