@@ -86,21 +86,27 @@ proc spare_of {inst_name master} {
 
 # Make the edits of each site
 # At each inverter of the core reset that feeds SRAM clock gate enables, a spare flop takes the
-# reset of the edge before and a spare NOR2 gives rst_n & ~flop to the enables in place of ~rst_n.
+# reset of the edge before from a nearby branch of the reset tree, and a spare NOR2 gives
+# rst_n & ~flop through a spare buffer to the enables in place of ~rst_n. The three spares of a site
+# share a cluster, so the flop's output stays short and the buffer drives the long wire.
 set changed_nets [dict create]
 set edits {}
 set sites [lrange [split [string trim [read [open $::env(ECO_SITES)]]] \n] 1 end]
 set index 0
 foreach line $sites {
-  lassign [split $line ,] inverter_name flop_name gate_name
+  lassign [split $line ,] inverter_name flop_name gate_name buffer_name reset_name
   set inverter [$block findInst $inverter_name]
   if {$inverter eq "NULL"} {
     error "metal ECO: no inverter $inverter_name"
   }
-  set reset_net [[$inverter findITerm A] getNet]
   set enable_net [[$inverter findITerm Y] getNet]
+  set reset_net [$block findNet $reset_name]
+  if {$reset_net eq "NULL"} {
+    error "metal ECO: no net $reset_name"
+  }
   set flop [spare_of $flop_name sky130_fd_sc_hd__sdfxtp_1]
   set gate [spare_of $gate_name sky130_fd_sc_hd__nor2_1]
+  set buffer [spare_of $buffer_name sky130_fd_sc_hd__buf_4]
   set flop_net [[$flop findITerm Q] getNet]
   set loads {}
   foreach iterm [$enable_net getITerms] {
@@ -111,15 +117,19 @@ foreach line $sites {
   if {[llength $loads] == 0} {
     error "metal ECO: inverter $inverter_name drives no enable"
   }
+  set gate_net [odb::dbNet_create $block release_gate_$index]
   set release_net [odb::dbNet_create $block release_edge_$index]
   move_pin $flop_name D $reset_net
   move_pin $gate_name A $enable_net
   move_pin $gate_name B $flop_net
-  move_pin $gate_name Y $release_net
+  move_pin $gate_name Y $gate_net
+  move_pin $buffer_name A $gate_net
+  move_pin $buffer_name X $release_net
   foreach load $loads {
     move_pin {*}$load $release_net
   }
-  puts [format "Metal ECO: site %d at %s: %s, %s, %d enables" $index $inverter_name $flop_name $gate_name [llength $loads]]
+  puts [format "Metal ECO: site %d at %s: %s, %s, %s, %d enables" $index $inverter_name $flop_name $gate_name \
+    $buffer_name [llength $loads]]
   incr index
 }
 set file [open $results/edits.txt w]
@@ -174,28 +184,47 @@ dict for {name value} $after {
 }
 
 # Time the change on extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/eco.spef
-read_spef $results/eco.spef
-report_scenes eco
+# Each corner is timed on the wires of its own extraction rules, as sign-off does.
+proc electrical {corner} {
+  set count 0
+  foreach scene [lsearch -all -inline $::scenes ${corner}_*] {
+    set file $::results/electrical_$scene.rpt
+    report_check_types -max_slew -max_capacitance -violators -scenes $scene > $file
+    incr count [regexp -all -line {VIOLATED} [read [open $file]]]
+  }
+  return $count
+}
+set scenes [concat {*}[lmap mode $::timing_modes { list ss_$mode ff_$mode }]]
+set violations 0
+foreach {corner rules} [list ss $rc_rules ff $::env(RC_RULES_FAST)] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $results/eco_$corner.spef
+  read_spef $results/eco_$corner.spef
+  report_scenes eco_$corner
+  set count [electrical $corner]
+  puts "Metal ECO: $count slew and capacitance violations at $corner"
+  incr violations $count
 
-# Report the paths of the new enables
-foreach scene {ss_func ff_func ss_capture ff_capture} {
-  set side [expr {[string match ss_* $scene] ? "max" : "min"}]
-  foreach net [dict values $changed_nets] {
-    if {![string match release_edge_* [$net getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set paths [find_timing_paths -through $pin -scenes $scene -path_delay $side -sort_by_slack]
-        if {[llength $paths]} {
-          puts [format "Metal ECO: %-10s %-4s through %-50s slack %7.3f from %s" $scene $side [get_full_name $pin] \
-            [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] startpoint]]]
-        } else {
-          puts [format "Metal ECO: %-10s %-4s through %-50s no path" $scene $side [get_full_name $pin]]
+  # Report the paths of the new enables and flops
+  foreach scene [lsearch -all -inline $scenes ${corner}_*] {
+    set side [expr {$corner eq "ss" ? "max" : "min"}]
+    set pins {}
+    foreach net [dict values $changed_nets] {
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ([string match release_edge_* [$net getName]] || [string match */D $name]) &&
+            ![string match spare_*_tie_* [$net getName]]} {
+          lappend pins [get_pins $name]
         }
+      }
+    }
+    foreach pin $pins {
+      set paths [find_timing_paths -through $pin -scenes $scene -path_delay $side -sort_by_slack]
+      if {[llength $paths]} {
+        puts [format "Metal ECO: %-10s %-4s through %-50s slack %7.3f from %s" $scene $side [get_full_name $pin] \
+          [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] startpoint]]]
+      } else {
+        puts [format "Metal ECO: %-10s %-4s through %-50s no path" $scene $side [get_full_name $pin]]
       }
     }
   }
@@ -206,5 +235,6 @@ set antenna_nets [check_antennas -report_file $results/antenna.rpt]
 write_db $results/$design_name.odb
 write_def $results/$design_name.def
 puts "Metal ECO: $cell_changes cell changes, [dict size $changed_nets] nets routed again"
+puts "Metal ECO: $violations slew and capacitance violations"
 puts "Metal ECO: $antenna_nets antenna violations, $markers routing markers"
 puts "Metal ECO: done in [expr {[clock seconds] - $start}] s"

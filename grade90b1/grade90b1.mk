@@ -34,15 +34,23 @@ grep -q '^Metal ECO: 0 cell changes,' $(1) || \
   { grep '^Metal ECO: .*cell' $(1); echo "$(1): the ECO changed cells"; exit 1; }
 endef
 
+# Fail an ECO stage that left a slew or capacitance violation. Argument: log.
+define grade90b1_electrical_clean
+grep -q '^Metal ECO: 0 slew and capacitance violations$$' $(1) || \
+  { grep '^Metal ECO: .*slew and capacitance' $(1); echo "$(1): slew or capacitance violations remain"; exit 1; }
+endef
+
 # Connect the spares and route the changed nets
 $(GRADE90B1_ECO_DIR)/inputs.sha: grade90b1-always $(GRADE90B1_START)
 	@scripts/stamp.sh $@ $(GRADE90B1_START) $(GRADE90B1_SITES) $(GRADE90B0_FLOW_INPUTS) flow/metal_eco.tcl
 
 $(GRADE90B1_ECO_DIR)/$(FLOW_DESIGN).odb: $(GRADE90B1_ECO_DIR)/inputs.sha
-	set -o pipefail; env $(GRADE90B0_BACKEND_ENV) START_ODB=$(GRADE90B1_START) ECO_SITES=$(GRADE90B1_SITES) \
-	  RESULTS_DIR=$(GRADE90B1_ECO_DIR) $(PNR) flow/metal_eco.tcl 2>&1 | tee $(GRADE90B1_ECO_DIR)/eco.log
+	set -o pipefail; env $(GRADE90B0_BACKEND_ENV) RC_RULES_FAST=$(RC_RULES_FAST) START_ODB=$(GRADE90B1_START) \
+	  ECO_SITES=$(GRADE90B1_SITES) RESULTS_DIR=$(GRADE90B1_ECO_DIR) $(PNR) flow/metal_eco.tcl 2>&1 | \
+	  tee $(GRADE90B1_ECO_DIR)/eco.log
 	$(call grade90b0_routed_clean,$(GRADE90B1_ECO_DIR)/eco.log,Metal ECO)
 	$(call grade90b1_cells_kept,$(GRADE90B1_ECO_DIR)/eco.log)
+	$(call grade90b1_electrical_clean,$(GRADE90B1_ECO_DIR)/eco.log)
 
 # Final DEF and netlists
 # The finishing step of the other layouts; B0's fill is already in place, so it adds none.

@@ -118,7 +118,7 @@ $(GRADE90B1_SPARE_LIST): $(GRADE90B1_FINAL_DEF) $(GRADE90B0_SPARE_TABLE) $(GRADE
 	  --used $(GRADE90B1_SITES) $(GRADE90B0_SPARE_LEFS) --output $@.new
 	mv $@.new $@
 
-# A log with one antenna violation or one changed cell left must fail the ECO stage
+# A log with one antenna violation, one changed cell or one slew violation left must fail the ECO stage
 grade90b1-eco-clean-bad:
 	@test -s $(GRADE90B1_ECO_DIR)/eco.log || { echo "$@: no log $(GRADE90B1_ECO_DIR)/eco.log, run make grade90b1-eco first"; exit 1; }
 	mkdir -p $(GRADE90B1_CHECK_DIR)/eco_clean_bad
@@ -138,7 +138,15 @@ grade90b1-eco-clean-bad:
 	  echo "$@: the stage passed a log with a changed cell"; exit 1; \
 	fi
 	grep 'the ECO changed cells' $(GRADE90B1_CHECK_DIR)/eco_clean_bad/cells_run.log
-	@echo "$@: the stage failed on the antenna violation and on the changed cell, as it should"
+	sed 's/^Metal ECO: 0 slew and capacitance violations$$/Metal ECO: 1 slew and capacitance violations/' \
+	  $(GRADE90B1_ECO_DIR)/eco.log > $(GRADE90B1_CHECK_DIR)/eco_clean_bad/slew.log
+	! cmp -s $(GRADE90B1_ECO_DIR)/eco.log $(GRADE90B1_CHECK_DIR)/eco_clean_bad/slew.log
+	if ( $(call grade90b1_electrical_clean,$(GRADE90B1_CHECK_DIR)/eco_clean_bad/slew.log) ) \
+	  > $(GRADE90B1_CHECK_DIR)/eco_clean_bad/slew_run.log 2>&1; then \
+	  echo "$@: the stage passed a log with a slew violation"; exit 1; \
+	fi
+	grep 'slew or capacitance violations remain' $(GRADE90B1_CHECK_DIR)/eco_clean_bad/slew_run.log
+	@echo "$@: the stage failed on the antenna violation, the changed cell and the slew violation, as it should"
 
 # Enable paths of the SRAM clock gates, the release terms included
 grade90b1-enable-paths: $(GRADE90B1_FINAL_DIR)/enable_check.csv
