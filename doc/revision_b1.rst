@@ -85,14 +85,21 @@ and no idle gate sees its enable move. Setup and hold of the gates on the new
 term are timed at ss and ff in ``func`` and ``capture`` by sign-off and by
 ``make grade90b1-enable-paths``.
 
-One asynchronous change remains. The chip selects come from registers with an
-asynchronous reset, so a reset that asserts inside a gate's setup window in a
-cycle that selects its port, with no access at the edge before, lowers that
-gate's enable there. That gate may give a narrow pulse, and the macro's own
-chip select setup is violated at the same edge in any case. The pulse at
-``E0 + 2`` then closes the row whatever that edge did. In B0 the rising
-``~rst_n`` covered this case and left the idle gates exposed; B1 leaves
-the idle gates still and only a gate that starts an access exposed.
+Two asynchronous changes remain, and each is followed by a pulse at
+``E0 + 2`` that closes every row whatever the narrow pulse did:
+
+- The chip selects come from registers with an asynchronous reset, so a reset
+  that asserts inside a gate's setup window in a cycle that selects its port,
+  with no access at the edge before, lowers that gate's enable there. That
+  gate may give a narrow pulse, and the macro's own chip select setup is
+  violated at the same edge in any case. In B0 the rising ``~rst_n`` covered
+  this case and left the idle gates exposed; B1 leaves the idle gates still.
+- A reset that asserts again between ``E0 + 1`` and ``E0 + 2``, when
+  ``rst_smp_n`` was high for under three cycles, meets ``reset_q`` at 0 and
+  ``release_edge`` at 1, so it lowers the enable of every idle gate untimed.
+  Inside the setup window before ``E0 + 2`` every pin may then give a narrow
+  pulse. The interface asks for a reset of at least 100 ns but sets no least
+  high time between two resets, so this case stands, argued only.
 
 Scan shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,74 +108,92 @@ In ``shift`` the gates' test enable is ``scan_en``, so every pin pulses at
 every edge, and the ``reset_q`` registers shift on their chains. In
 ``capture`` ``test_mode`` takes the reset pin around its synchronizer, so
 ``rst_n`` is the pin, which the tester drives as an input timed against both
-clocks. A pin then pulses at the second capture edge after the tester raises
-``rst_smp_n``, as well as in selecting cycles and after them. The block is
-reset after scan test, as before.
+clocks. A pin then pulses at the first capture edge after the tester raises
+``rst_smp_n``, as well as in selecting cycles and after them. In the layout
+each ``reset_q`` is a scan flop, so after shift it holds the shifted value
+rather than ``rst_n`` of the edge before: where that value is 0 and the reset
+pins are high, the gates that it serves pulse at the first capture edge. The
+rule therefore reads ``reset_q`` where the RTL's statement reads ``rst_n`` of
+the edge before; the two agree from the first edge after shift on. The block
+is reset after scan test, as before.
 
 The change in metal
 -------------------
 
 The synthesized enable of each gate is an OR3 whose reset input is ``~rst_n``
 from one of seven inverters, each fed by a branch of the reset tree and
-feeding only OR3 inputs of SRAM gates. At each inverter the change takes one
-spare scan flop on a ``clk_smp`` leaf (``reset_q``, its ``D`` on the
-inverter's input net) and one spare NOR2 that takes the inverter's output
-and the flop's output and drives the OR3 inputs in place of the inverter.
+feeding only OR3 inputs of SRAM gates. At each inverter the change takes three
+spares of one cluster: a scan flop on a ``clk_smp`` leaf (``reset_q``, its
+``D`` on the nearest branch of the reset tree), a NOR2 that takes the
+inverter's output and the flop's output, and a ``buf_4`` that drives the
+NOR2's result to the OR3 inputs in place of the inverter's output.
 ``grade90b1/release_sites.csv`` lists the sites.
 
-============== ================================= =============================== ========== =============================== ==========
-inverter       enables (OR3) served              flop                            to NOR2    NOR2                            to OR3
-============== ================================= =============================== ========== =============================== ==========
-rebuffer16142  GS even clk0, REF2 clk1           spare_estimator_5_sdfxtp_1_0    21 um      spare_estimator_5_nor2_1_0      177-229 um
-_1323_         GS even clk1, GS odd clk1         spare_config_0_sdfxtp_1_0       417 um     spare_host_1_nor2_1_1           133-239 um
-_1329_         GS odd clk0, REF5 clk1            spare_refstore_1_sdfxtp_1_1     22 um      spare_refstore_1_nor2_1_0       254-255 um
-_1324_         REF0 clk0, REF0 clk1, REF1 clk0   spare_fir_0_sdfxtp_1_1          501 um     spare_sram_gates_5_nor2_1_0     97-107 um
-rebuffer12319  REF1 clk1, REF2 clk0              spare_lanes_3_sdfxtp_1_0        173 um     spare_sram_gates_7_nor2_1_1     54-60 um
-rebuffer12327  REF3 clk0, REF3 clk1, REF4 clk0   spare_fir_0_sdfxtp_1_0          451 um     spare_sram_gates_1_nor2_1_0     133-141 um
-rebuffer12329  REF4 clk1, REF5 clk0              spare_lanes_0_sdfxtp_1_0        14 um      spare_lanes_0_nor2_1_0          171-174 um
-============== ================================= =============================== ========== =============================== ==========
+============== ================================= ============ ========== ============ ===========
+inverter       enables (OR3) served              cluster      reset pin  inverter to  buffer to
+                                                              to flop    NOR2         OR3
+============== ================================= ============ ========== ============ ===========
+rebuffer16142  GS even clk0, REF2 clk1           estimator 5  46 um      110 um       174-227 um
+_1323_         GS even clk1, GS odd clk1         host 1       101 um     209 um       135-240 um
+_1329_         GS odd clk0, REF5 clk1            refstore 1   12 um      18 um        270 um
+_1324_         REF0 clk0, REF0 clk1, REF1 clk0   fir 0        61 um      344 um       542-554 um
+rebuffer12319  REF1 clk1, REF2 clk0              lanes 3      72 um      83 um        128-134 um
+rebuffer12327  REF3 clk0, REF3 clk1, REF4 clk0   fir 0        61 um      142 um       429-444 um
+rebuffer12329  REF4 clk1, REF5 clk0              lanes 0      195 um     179 um       158-161 um
+============== ================================= ============ ========== ============ ===========
 
-Distances are Manhattan, between the cells' origins. The flops must be on the
-free clock, so they come from the units' clusters, whose flops sit on
-``clk_smp`` leaves; the SRAM clusters' flops are on the gated nets and would
-lose the release while their gate is shut. The NOR2 cells come from the
-cluster nearest to both the inverter and the OR3 cells. Where a first choice
-made the router move a neighbouring net, the next spare of the same cluster
-or the next cluster was taken (the lanes clusters 0 and 2), and at the
-inverter of GS odd clk1 the host cluster 1 NOR2 keeps 0.28 ns more setup in
-``shift`` than the one of host cluster 0.
+Distances are Manhattan, between the cells' origins; the three cells of a site
+lie within 22 um of each other. The flops must be on the free clock, so they
+come from the units' clusters, whose flops sit on ``clk_smp`` leaves (host
+cluster 1 has one, on chain 6); the SRAM clusters' flops are on the gated nets
+and would lose the release while their gate is shut. The fir cluster gives
+both of its plain flops, so the next free-clock plain flops for the west REF
+gates lie 593 to 639 um away. These are wires across the core, longer than
+the 200 um reach that B0's plan gives for a change inside one unit, and each
+is driven by the inverter of B0 or by the cluster's ``buf_4``.
 
-The change makes 44 pin changes on 38 nets:
+A first layout took the NOR2 near the enables and the flop's output across the
+core, with no buffer. It broke the 0.5 ns slew limit of the SDCs on 11 nets
+(up to 2.1 ns at ss, a ``nor2_1`` driving two OR3 inputs 370 um apart) and one
+NOR2's capacitance limit, which the ECO stage did not check then. It now
+fails on any slew or capacitance violation. Where a choice of spare made the
+router move a neighbouring net, the next spare of the same kind in the
+cluster was taken (lanes cluster 3).
 
-- 7 new nets, one from each NOR2 to its OR3 inputs (``release_edge_0`` to
-  ``release_edge_6``);
+The change makes 58 pin changes on 41 nets:
+
+- 14 new nets, from each NOR2 to its buffer (``release_gate_0`` to
+  ``release_gate_6``) and from each buffer to its OR3 inputs
+  (``release_edge_0`` to ``release_edge_6``);
 - 7 inverter outputs, which now feed only their NOR2;
 - 7 branches of the reset tree, which gain a flop's ``D``;
 - 7 flop outputs, which keep their chain link and gain a NOR2 input;
-- 11 tie nets, which lose 21 spare inputs (three in a cluster that gives both
-  cells of a site).
+- 6 tie nets, which lose 28 spare inputs.
 
 No cell is added, removed, resized or moved, fill included, and the clock
 tree keeps its cells and sinks, since the taken flops were clock sinks of B0.
-Only the 38 nets are routed again, on met1 to met4, so sign-off's
-``nets_rerouted`` goal is 38.
+Only the 41 nets are routed again, on met1 to met4, so sign-off's
+``nets_rerouted`` goal is 41.
 
 Expected timing
 ~~~~~~~~~~~~~~~~
 
-The ECO stage times the change on wires extracted with sign-off's rules, with
-no new buffer: the release paths from the synchronizer's last flop through the
-inverters and NOR2 cells to the gates keep at least 3.057 ns of setup at ss in
-``func`` (19.404 ns in ``capture``, from the pin's budget), and the paths from
-the taken flops keep at least 0.703 ns of hold at ff. The reset pin's path into the gates
-in ``shift`` loses about 1 ns to the NOR2 of GS odd clk1, to 1.872 ns of
-setup in the stage's timer (2.864 ns in B0).
+The ECO stage times the change on wires extracted with sign-off's rules, the
+maximum rules at ss and the minimum rules at ff, with no new cell. The release
+paths from the synchronizer's last flop through the inverters, NOR2 cells and
+buffers to the gates keep at least 3.283 ns of setup at ss in ``func``
+(19.678 ns in ``capture``, from the pin's budget). The paths from the taken
+flops keep at least 0.581 ns of hold at ff, and the reset tree into the new
+flops' ``D`` at least 0.375 ns (the lanes cluster 0 flop). The reset pin's
+path into the gates in ``shift`` keeps 2.363 ns of setup (2.864 ns in B0,
+timed by the same stage with no site). No slew or capacitance limit is broken
+at either corner.
 
 Antennas
 ~~~~~~~~~
 
 The repair may use metal jumpers and the clusters' own spare diodes only. The
-router put 2 jumpers on 2 of the new nets and found no violation left; no
+router put 2 jumpers on 2 of the changed nets and found no violation left; no
 spare diode was needed. The stage fails on any antenna violation or routing
 marker left, and on any changed cell.
 

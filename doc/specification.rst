@@ -464,9 +464,13 @@ gives each pin at most two pulses, one at its first edge and one at
 holds 0, whatever state power-up, a random start or scan shift left and also
 where ``clk_smp`` stopped during the reset. No term of the enable changes but
 at a ``clk_smp`` edge, except a chip select that the reset's assertion raises
-in a cycle that selects the port. In capture cycles ``rst_n`` is the reset
-pin, so a pin pulses at the second capture edge after the tester raises
-``rst_smp_n``. Scan shift keeps the rule of 1.3.
+in a cycle that selects the port, and the release term of every gate when a
+reset asserts again between ``E0 + 1`` and ``E0 + 2``. In capture cycles
+``rst_n`` is the reset pin, so a pin pulses at the first capture edge after
+the tester raises ``rst_smp_n``. In the layout each ``reset_q`` is a scan flop,
+so in the first capture cycle after shift it holds the shifted value, and its
+gates pulse where that value is 0 and ``rst_n`` is 1. Scan shift keeps the
+rule of 1.3.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~

@@ -104,8 +104,8 @@ reason = "configuration words carry their setting code in bits 31:28 and their v
 
 # Targets of B1
 # The grade's power goal, 90 mW on the workload at tt. B1 is a change in metal alone: no cell is added,
-# removed, resized or moved, and only the nets that the plan changes are routed again, 31 of B0's and
-# the 7 new release nets (the plan's section on the change in metal).
+# removed, resized or moved, and only the nets that the plan changes are routed again, 27 of B0's and
+# the 14 new release nets (the plan's section on the change in metal).
 
 [[goal]]
 figure = "power_mw"
@@ -129,7 +129,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 41
 
 # B0's slot and base layers
 # B1 replaces B0 on the same masks below met1: the same cells in the same places, fill included, the
