@@ -270,16 +270,18 @@ T4   The rule of 1.3 rests on a reset after       minor    The integration notes
      without a reset starts operation with rows            edges after the release, which pulse every
      that the last shift or capture edge opened,           pin even with ``clk_smp`` stopped during the
      the G1 case.                                          reset.
-T5   ``rst_smp_n`` asserted in the low phase of   minor    The specification states the case. The short argued only; no simulation models the
-     ``clk_smp`` within a gate's setup time                pulse meets ``csb`` high at an idle port,    gate's setup window or the macro's pulse
-     before a rising edge. The plan says a reset           and the next edges in reset (at least nine   width, and the assertion through the
-     cuts no pulse short, which holds only for an          at the minimum length) register the deselect synchronizer's clear is not timed
-     assertion in the high phase. The ``~rst_n``           cleanly, so no row stays open. The SRAM
-     term rises, untimed, at the GATE of every             contents at a reset are not used: the sweep
-     idle gate, so a gate can give a late, narrow          rewrites every state word, and the first
-     pulse below the macro's 0.978 ns minimum              trace after a reset has no reference.
-     width. In 1.2 an idle gate stayed shut in
-     reset.
+T5   ``rst_smp_n`` asserted in the low phase of   minor    Closed in release 1.6: B1's enable has no    argued only; no simulation models the
+     ``clk_smp`` within a gate's setup time                untimed reset term, so no idle gate sees its gate's setup window or the macro's pulse
+     before a rising edge. The plan says a reset           enable move at a reset's assertion; P2 gives width, and the assertion through the
+     cuts no pulse short, which holds only for an          the one case left. Before: The specification synchronizer's clear is not timed; in 1.6
+     assertion in the high phase. The ``~rst_n``           states the case. The short pulse meets       sign-off setup and hold of the gates on
+     term rises, untimed, at the GATE of every             ``csb`` high at an idle port, and the next   the new term, ``make
+     idle gate, so a gate can give a late, narrow          edges in reset (at least nine at the minimum grade90b1-enable-paths``
+     pulse below the macro's 0.978 ns minimum              length) register the deselect cleanly, so no
+     width. In 1.2 an idle gate stayed shut in             row stays open. The SRAM contents at a reset
+     reset.                                                are not used: the sweep rewrites every state
+                                                           word, and the first trace after a reset has
+                                                           no reference.
 T6   A reset in each cycle of a gate word's       none     None: 1.3 changes no register or path of the run ``resets`` (sample resets at 8 phases
      transfer, from the estimator's result                 transfer and adds SRAM pulses in reset only. after a word's write, which meet every
      through the strain FIFO write at t0+24 to             A write-back (t0+22) or refresh write (t0+23 cycle of the 3 gates in flight; host
@@ -341,15 +343,19 @@ T11  Chain links out of the eight select          minor    Hold buffers stand: a
      depend on, names ff only, and leaves the
      skew schedule saying that no chain crosses
      offset groups.
-T12  ``rst_smp_n`` held low with ``clk_smp``      minor    The integration notes give the figure and    the plan's power estimate; not measured by
-     running for longer than a start-up, for               advise stopping ``clk_smp`` in a long reset, sign-off, whose workload has one short
-     example while the interrogator idles. Every           which costs nothing because E0 and E0+1      reset
-     SRAM pin then pulses at every edge: about 35          still pulse every pin. A reset term that
-     mW of macro internal power on the typical             pulses only at the last edges in reset, from
-     view, the level of 1.1 and ten times the              the synchronizer's two stages, would need
-     3.66 mW of the workload. The plan counts no           its own rule in test mode and is not taken;
-     power in reset because a reset lasts a few            the README lists the cost.
-     edges, which the interface does not limit.
+T12  ``rst_smp_n`` held low with ``clk_smp``      minor    Closed in release 1.6: a held reset gives    ``make grade90b1-held-reset-netlist`` and
+     running for longer than a start-up, for               each pin at most one pulse, and the macros'  ``grade90b1-held-reset-power``; before 1.6
+     example while the interrogator idles. Every           clock power in a 10,000-cycle held reset     the plan's power estimate; not measured by
+     SRAM pin then pulses at every edge: about 35          falls from 39.77 mW (B0) to 0.00 mW (B1) at  sign-off, whose workload has one short
+     mW of macro internal power on the typical             tt, estimates on the typical view. Before:   reset
+     view, the level of 1.1 and ten times the              The integration notes give the figure and
+     3.66 mW of the workload. The plan counts no           advise stopping ``clk_smp`` in a long reset,
+     power in reset because a reset lasts a few            which costs nothing because E0 and E0+1
+     edges, which the interface does not limit.            still pulse every pin. A reset term that
+                                                           pulses only at the last edges in reset, from
+                                                           the synchronizer's two stages, would need
+                                                           its own rule in test mode and is not taken;
+                                                           the README lists the cost.
 T13  The expected size gives up to 16 slew        minor    The plan derives the slew buffers (one to    ``changed_cells.txt`` of ``make
      buffers and an ``or3b_2`` for each OR2. Run           three on each long link and branch, up to    eco3-layout``; ``make eco3-frozen-check``
      r15 added 53 slew buffers, on the select              64) and the goals from them, says that
@@ -533,49 +539,49 @@ and confirmed the cases of P9 to P13; P1 is serious.
 ==== ============================================ ======== ============================================ ==========================================
 id   failing case                                 severity fix, or the reason for none                  covered by
 ==== ============================================ ======== ============================================ ==========================================
-P1   The ECO breaks the transition limit of 0.5   serious  Open: the sites must be laid out again so    ``make grade90b1-eco`` (a slew and
-     ns that all three SDCs set, on 11 of its 38           that no long net hangs on a small cell. Take capacitance check is to be added);
-     nets: 36 pins at ss and 9 at ff, and                  one NOR2 for each gate from that gate's own  sign-off ``electrical`` of
-     ``spare_host_1_nor2_1_1`` drives 0.07 pF              SRAM cluster (two ``nor2_1`` within 35 um of ``signoff/xcor_90_b1.toml``
-     against its Liberty limit of 0.05 pF, so              every gate), so that the long wires are the
-     sign-off's electrical check fails. A                  inverter's B0 net and ``reset_q``, put a
-     ``nor2_1`` drives each release net 54 to 255          cluster ``buf_4`` or ``buf_8`` beside each
-     um to two or three OR3 inputs (1.93 ns at             taken flop, and take the nearer flop at site
-     the GS ``clk1`` gates, 1.17 ns at GS even             1 (P6). The ECO stage must report slew and
-     ``clk0``), an ``sdfxtp_1`` drives up to 501           capacitance on the changed nets and fail on
-     um of chain link and NOR2 input (1.21 ns at           a violator, with a bad case, and the plan
-     ``spare_config_0_sdfxtp_1_0/Q``), and the D           must give the figures, the new goal of
-     wire of ``spare_lanes_0_sdfxtp_1_0`` takes            ``nets_rerouted`` and the timing of the
-     B0's reset branch ``net12313`` to 0.52 ns.            rebuilt sites.
+P1   The ECO breaks the transition limit of 0.5   serious  Fixed: each site takes its flop, NOR2 and a  ``make grade90b1-eco`` and
+     ns that all three SDCs set, on 11 of its 38           ``buf_4`` from one cluster, the flop's D     ``grade90b1-eco-clean-bad``; sign-off
+     nets: 36 pins at ss and 9 at ff, and                  from the nearest branch of the reset tree,   ``electrical`` of
+     ``spare_host_1_nor2_1_1`` drives 0.07 pF              and the buffer drives the long wire to the   ``signoff/xcor_90_b1.toml``
+     against its Liberty limit of 0.05 pF, so              enables. The ECO stage extracts each corner
+     sign-off's electrical check fails. A                  with its own rules and fails on any slew or
+     ``nor2_1`` drives each release net 54 to 255          capacitance violation, with a bad case; none
+     um to two or three OR3 inputs (1.93 ns at             is left. The plan gives the sites, the 41
+     the GS ``clk1`` gates, 1.17 ns at GS even             nets, the goal and the timing.
+     ``clk0``), an ``sdfxtp_1`` drives up to 501
+     um of chain link and NOR2 input (1.21 ns at
+     ``spare_config_0_sdfxtp_1_0/Q``), and the D
+     wire of ``spare_lanes_0_sdfxtp_1_0`` takes
+     B0's reset branch ``net12313`` to 0.52 ns.
      B0's final layout, timed in the same way,
      has no violator. The plan adds no buffer and
      gives no slew, and the ECO stage reports
      none.
-P2   ``rst_smp_n`` asserted again in the cycle    minor    Open: the plan, the specification (SRAM      argued only; no simulation models the
+P2   ``rst_smp_n`` asserted again in the cycle    minor    Stated: the plan, the specification (SRAM    argued only; no simulation models the
      after the core leaves reset, between E0+1             clock pins) and the comment in ``xcor_sram`` gate's setup window or the macro's pulse
-     and E0+2. There ``reset_q`` is still 0 and            state the case beside the one of T5. Every   width
-     ``release_edge`` 1 at all 16 gates, so the            chip select is high in that cycle, the pulse
-     assertion lowers the enable of every idle             at E0+2 of the next release closes every
-     gate untimed, and inside the setup window             row, and no output after a reset depends on
-     before E0+2 every SRAM pin can give a narrow          old SRAM contents, so no change to the
-     pulse. In the short simulation the enable of          design is needed. The interface
-     an idle bank fell 4.111 ns and 1.111 ns               specification (Resets) may give
-     before E0+2 for assertions 7 ns and 10 ns             ``rst_smp_n`` a minimum high time of three
-     after E0+1. The plan and the RTL comment say          ``clk_smp`` cycles (34 ns at 11.111 ns),
-     that no idle gate sees its enable move, and           which keeps every assertion after E0+2.
+     and E0+2. There ``reset_q`` is still 0 and            give the case beside the one of T5. No       width
+     ``release_edge`` 1 at all 16 gates, so the            minimum high time is added to the interface;
+     assertion lowers the enable of every idle             the pulse at E0+2 of the next release closes
+     gate untimed, and inside the setup window             every row.
+     before E0+2 every SRAM pin can give a narrow
+     pulse. In the short simulation the enable of
+     an idle bank fell 4.111 ns and 1.111 ns
+     before E0+2 for assertions 7 ns and 10 ns
+     after E0+1. The plan and the RTL comment say
+     that no idle gate sees its enable move, and
      the interface specification sets no minimum
      high time. B0 was exposed at every
      assertion, and its rising ``~rst_n`` covered
      an access that starts in the cycle of the
      reset only where it reached the OR3 before
      the cleared chip select.
-P3   The plan says that in capture a pin pulses   minor    Open: the plan and the specification give    ``make grade90b1-clock-rule-netlist``
-     at the second capture edge after the tester           the first capture edge, and the rule stated  (scan run on the routed netlist);
-     raises ``rst_smp_n``. Its own rule                    by the value that ``reset_q`` holds (the     ``make grade90b1-clock-rule``
-     (``rst_n`` 1 before the edge and 0 before             core reset at the edge before, or what shift
-     the one before) gives the first, and so did           left in it), with the first edge after shift
-     the short simulation with the pin raised 5            named as the one where RTL and netlist
-     ns after an edge. The rule also misses the            differ.
+P3   The plan says that in capture a pin pulses   minor    Fixed: the plan and the specification give   ``make grade90b1-clock-rule-netlist``
+     at the second capture edge after the tester           the first capture edge, and the value that   (scan run on the routed netlist); ``make
+     raises ``rst_smp_n``. Its own rule                    ``reset_q`` holds in the first capture cycle grade90b1-clock-rule``
+     (``rst_n`` 1 before the edge and 0 before             after shift, where RTL and layout differ.
+     the one before) gives the first, and so did
+     the short simulation with the pin raised 5
+     ns after an edge. The rule also misses the
      first capture edge after shift in the
      layout. There the ``reset_q`` flops are on
      the chains, so every gate whose flop shifted
@@ -585,12 +591,12 @@ P3   The plan says that in capture a pin pulses   minor    Open: the plan and th
      has 16 first cycles after shift with 0
      pulses), and the checker allows it by
      judging that edge on the chip select alone.
-P4   The ECO stage extracts with the slow rules   minor    Open: the stage extracts each corner with    ``make grade90b1-eco``,
-     only, so its 0.703 ns of hold at ff is on             its own rules, as the enable path check      ``make grade90b1-enable-paths``; sign-off
-     max wires, where sign-off times ff on min             does, and reports the D endpoints too, and   hold of ``signoff/xcor_90_b1.toml``
-     wires, and it reports only paths through the          the plan gives the min-wire figures. The
-     OR3 inputs, not the seven new D endpoints of          margin stays positive, so no repair is
-     the taken flops. On min wires the worst is            needed.
+P4   The ECO stage extracts with the slow rules   minor    Fixed: the stage extracts each corner with   ``make grade90b1-eco``, ``make
+     only, so its 0.703 ns of hold at ff is on             its own rules and reports the new D          grade90b1-enable-paths``; sign-off hold of
+     max wires, where sign-off times ff on min             endpoints too. On the rebuilt sites the      ``signoff/xcor_90_b1.toml``
+     wires, and it reports only paths through the          worst hold at ff is 0.375 ns at the D of the
+     OR3 inputs, not the seven new D endpoints of          lanes cluster 0 flop and 0.581 ns from a
+     the taken flops. On min wires the worst is            taken flop, both positive.
      0.620 ns at ``spare_lanes_0_sdfxtp_1_0/D``
      (from ``u_smp_reset.stage_q[1]``) and 0.637
      ns through
@@ -598,24 +604,24 @@ P4   The ECO stage extracts with the slow rules   minor    Open: the stage extra
      plan's statement that the stage times on
      wires extracted with sign-off's rules holds
      at ss only.
-P5   After detailed routing ``release_edge_0``    minor    Open: the stage prints the worst ratio of    ``make grade90b1-eco``; sign-off
-     stands at 93% of the met1 side-area ratio             the changed nets and the plan gives it.      ``antenna`` of ``signoff/xcor_90_b1.toml``
-     (372 of 400, at the OR3 input of GS even              Where a net stays above 90%, a jumper or one
-     ``clk0``), above the 90% at which the                 of the two ``diode_2`` of its cluster (about
-     stage's repair (margin 10) aims and above             20 um from the NOR2 of site 0) mends it. The
-     B0's worst of about 90%. The next are                 sites of P1 change these nets in any case.
-     ``net12313`` at 72% on met3 and the chain
+P5   After detailed routing ``release_edge_0``    minor    Stated: the rebuilt sites changed these      ``make grade90b1-eco``; sign-off
+     stands at 93% of the met1 side-area ratio             nets. ``check_antennas -verbose`` on the 41  ``antenna`` of ``signoff/xcor_90_b1.toml``
+     (372 of 400, at the OR3 input of GS even              nets gives 94.4% (``_1227_``, met3) and
+     ``clk0``), above the 90% at which the                 91.4% (``net12329``, met3) at worst, above
+     stage's repair (margin 10) aims and above             the repair's aim of 90% and below the rule;
+     B0's worst of about 90%. The next are                 no violation is left, and each cluster's two
+     ``net12313`` at 72% on met3 and the chain             spare diodes stay free for a later fix.
      link of ``spare_fir_0_sdfxtp_1_1`` at 66% on
      met4. The plan says only that no violation
      is left.
-P6   Three taken flops lie 417, 501 and 451 um    minor    Open: the plan states where the reach is     ``make grade90b1-spare-check`` (kinds
-     from their NOR2 and 225, 353 and 151 um from          exceeded and why, takes the nearer flop at   taken and left); the reach itself argued
-     the nearest cell of their site, and three             site 1, and says that a later fix at the     only
-     NOR2 cells lie 209, 304 and 402 um from               west REF gates that needs a free-clock
-     their inverter, where B0 sized the clusters           register has only the ``sdfrtp_1`` of
-     for a reach of 200 um. The plan does not say          ``fir_0`` near. The plan of the next base
-     so or give the cost (P1). At site 1                   notes that the SRAM clusters hold no flop on
-     ``spare_host_1_sdfxtp_1_1``, a ``clk_smp``            the free clock.
+P6   Three taken flops lie 417, 501 and 451 um    minor    Stated in the plan: the wires cross the core ``make grade90b1-spare-check`` (kinds
+     from their NOR2 and 225, 353 and 151 um from          beyond the 200 um reach, each driven by B0's taken and left); the reach itself argued
+     the nearest cell of their site, and three             inverter or a cluster ``buf_4``; site 1      only
+     NOR2 cells lie 209, 304 and 402 um from               takes the host cluster 1 flop beside its
+     their inverter, where B0 sized the clusters           NOR2; the fir cluster gives both plain
+     for a reach of 200 um. The plan does not say          flops, and the next free-clock plain flops
+     so or give the cost (P1). At site 1                   for the west REF gates lie 593 to 639 um
+     ``spare_host_1_sdfxtp_1_1``, a ``clk_smp``            away.
      flop on chain 6, lies 12 um from the NOR2
      and 221 um from the inverter, against 417
      and 225 um for the flop taken. B1 also takes
@@ -623,22 +629,22 @@ P6   Three taken flops lie 417, 501 and 451 um    minor    Open: the plan states
      free-clock flops (423 to 555 um) to six of
      the eight west REF gates, and the next lie
      593 to 639 um from them.
-P7   Counts and figures of the plan. The change   minor    Open: the plan gives 10 tie nets, 2.872 ns,  sign-off ``nets_rerouted`` of
-     touches 10 tie nets, not 11, since ``fir_0``          and the spares that were first chosen and    ``signoff/xcor_90_b1.toml``; document
-     gives the flops of sites 3 and 5 from one             those taken, by name.                        review
-     tie net, so its list adds up to 39 where the
-     log and the goal have 38. B0's ECO stage
-     gives 2.872 ns for the shift path, not 2.864
+P7   Counts and figures of the plan. The change   minor    Fixed: the counts follow the rebuilt sites   sign-off ``nets_rerouted`` of
+     touches 10 tie nets, not 11, since ``fir_0``          (6 tie nets, 41 nets); the B0 shift figure   ``signoff/xcor_90_b1.toml``; document
+     gives the flops of sites 3 and 5 from one             is the stage's own run on B0 with no site,   review
+     tie net, so its list adds up to 39 where the          2.864 ns; the text names lanes cluster 3,
+     log and the goal have 38. B0's ECO stage              whose second NOR2 and buffer kept a
+     gives 2.872 ns for the shift path, not 2.864          neighbour net in place.
      ns. The text names the lanes clusters 0 and
      2 where the sites take spares of clusters 3
      and 0.
-P8   The specification (SRAM clock pins) still    minor    Open: the plan lists the changes, a B1       document review
-     gives the rule of 1.3, a pulse at every edge          paragraph in the specification's SRAM clock
-     in reset and the two edges after the                  pins with the rule, E0+2 and the cases of P2
-     release, and the integration notes (Resets)           and P3, and a Revision B1 section in the
-     still ask you to stop ``clk_smp`` in a long           integration notes that gives at most one
-     reset because E0 and E0+1 pulse every pin,            pulse a pin in a held reset and drops the
-     which B1 no longer does. The plan cites the           advice to stop ``clk_smp``.
+P8   The specification (SRAM clock pins) still    minor    Fixed: the specification (SRAM clock pins)   document review
+     gives the rule of 1.3, a pulse at every edge          gives B1's rule, E0+2 and the cases of P2
+     in reset and the two edges after the                  and P3, and the integration notes (Resets)
+     release, and the integration notes (Resets)           give the pulses in a held reset and its
+     still ask you to stop ``clk_smp`` in a long           clock power in place of the advice to stop
+     reset because E0 and E0+1 pulse every pin,            ``clk_smp``.
+     which B1 no longer does. The plan cites the
      rule as the specification's from release 1.6
      on but names no change to either document.
 P9   The first edge after the core leaves reset   none     None: the plan is right.                     ``make grade90b1-clock-rule`` (every
