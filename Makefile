@@ -84,9 +84,11 @@ ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate
 
 # Release pipeline
 # Each release is built and checked in turn, and its whole sign-off runs beside the build of the
-# next release; the 90 MHz grade comes after release 1.3, and its revision B0 after the grade. The sign-offs run one at a time, since each
-# writes the run record, with one thread fewer than the layout steps' eight, so that the two lanes
-# together fit the machine's cores. Inside each step the targets run in turn.
+# next release; the 90 MHz grade comes after release 1.3, revision B0 after the grade and B1 on B0's
+# database. The sign-offs run one at a time, since each writes the run record, with one thread fewer
+# than the layout steps' eight, so that the two lanes together fit the machine's cores. B1's metal
+# ECO starts as soon as B0's layout stands, and B1's checks run in a third lane beside B0's checks and
+# the hand-off. Inside each step the targets run in turn.
 RELEASE_1_0 := synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad \
   scan-shift scan-shift-bad xstate xstate-bad
 RELEASE_1_1 := eco-mutant-proofs eco1-layout eco-checks
@@ -101,14 +103,19 @@ RELEASE_1_4_FUNCTION := grade90-mutant-proofs grade90-reset-seeds grade90-reset-
   grade90-drain grade90-drain-bad grade90-xstate grade90-xstate-bad
 RELEASE_1_5 := grade90b0-constraints-check grade90b0-constraints-check-bad grade90b0-layout grade90b0-equivalence \
   grade90b0-checks grade90b0-antenna-cause grade90b0-antenna-cause-bad
+RELEASE_1_6_LAYOUT := grade90b1-synth grade90b1-layout
+RELEASE_1_6 := grade90b1-layout-checks grade90b1-netlist-checks grade90b1-held-reset-netlist grade90b1-held-reset-power \
+  grade90b1-held-reset-power-bad
+RELEASE_1_6_FUNCTION := grade90b1-function grade90b1-held-reset
 RELEASE_HANDOFF := handoff handoff-check-bad handoff-sdc-bad
 PIPELINE_SIGNOFF_THREADS := 7
 
 .PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-function-1.4 release-handoff
+.PHONY: release-1.5-layout release-1.6-layout release-1.6 release-function-1.6 release-signoff-1.6
 .PHONY: release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-signoff-1.4
 .PHONY: release-signoff-1.5
 signoff:
-	$(MAKE) -j 2 release-signoff-1.5 release-handoff
+	$(MAKE) -j 3 release-signoff-1.6 release-handoff release-1.6
 
 release-1.0:
 	$(MAKE) -j 1 $(RELEASE_1_0)
@@ -120,17 +127,25 @@ release-1.3: release-1.2
 	$(MAKE) -j 1 $(RELEASE_1_3)
 release-1.4: release-1.3
 	$(MAKE) -j 1 $(RELEASE_1_4)
-release-1.5: release-1.4
+release-1.5-layout: release-1.4
+	$(MAKE) -j 1 grade90b0-layout
+release-1.5: release-1.5-layout
 	$(MAKE) -j 1 $(RELEASE_1_5)
-release-handoff: release-1.5
+release-1.6-layout: release-1.5-layout
+	$(MAKE) -j 1 $(RELEASE_1_6_LAYOUT)
+release-1.6: release-1.6-layout
+	$(MAKE) -j 1 $(RELEASE_1_6)
+release-handoff: release-1.5 release-1.6-layout
 	$(MAKE) -j 1 $(RELEASE_HANDOFF)
 
 # The grade's simulations need only its sources, so they run in the sign-off lane while release 1.0 is
 # built, ahead of the first sign-off.
 release-function-1.4:
 	$(MAKE) -j 1 $(RELEASE_1_4_FUNCTION)
+release-function-1.6: release-function-1.4
+	$(MAKE) -j 1 $(RELEASE_1_6_FUNCTION)
 
-release-signoff-1.0: release-1.0 release-function-1.4
+release-signoff-1.0: release-1.0 release-function-1.4 release-function-1.6
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) signoff-full
 release-signoff-1.1: release-1.1 release-signoff-1.0
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco-signoff-full
@@ -142,3 +157,5 @@ release-signoff-1.4: release-1.4 release-signoff-1.3
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) grade90-signoff-full
 release-signoff-1.5: release-1.5 release-signoff-1.4
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) grade90b0-signoff-full
+release-signoff-1.6: release-1.6-layout release-signoff-1.5
+	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) grade90b1-signoff-full
