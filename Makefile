@@ -29,6 +29,10 @@ $(SRAM_FLOW_LIB): $(SRAM_KIT_LIB)
 	! grep -q 'max_transition *: *0\.04' $@.new
 	mv $@.new $@
 
+# CI lanes
+# Included ahead of the stages, so that the lanes come before the prerequisites that flow/flow.mk gives ci.
+include ci.mk
+
 # Stages
 include tools/tools.mk
 include flow/flow.mk
@@ -72,15 +76,6 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 
 # Groups
 .PHONY: ci signoff
-ci: signoff-function synth equivalence check-log-bad signoff-early xstate xstate-bad mutant-proofs \
-  eco-logarithm-check eco-logarithm-check-bad eco-signoff-function eco-mutant-proofs \
-  eco2-signoff-function eco2-clock-rule eco2-clock-rule-bad eco2-mutant-proofs \
-  eco3-signoff-function eco3-clock-rule eco3-clock-rule-bad eco3-mutant-proofs \
-  grade90-constraints-check grade90-constraints-check-bad grade90-signoff-ci grade90-place grade90-check-floorplan \
-  grade90-check-floorplan-bad \
-  grade90-equivalence grade90-signoff-early \
-  grade90b0-constraints-check grade90b0-constraints-check-bad grade90b0-signoff-ci grade90b0-place grade90b0-check-floorplan \
-  grade90b0-check-floorplan-bad grade90b0-equivalence grade90b0-signoff-early
 
 # Release pipeline
 # Each release is built and checked in turn, and its whole sign-off runs beside the build of the
