@@ -48,6 +48,9 @@ r19C  e74cb35+ sign-off     +1.257             0        +0.041 0        0      B
 r19D  966684d+ sign-off     +1.257             0        +0.041 0        0      B0, LEF copy, 315 diodes, record
 r19E  be39940  sign-off     +0.710             0        +0.047 0        0      B0, 45,354 cells, 1,176 spares, PASS
 r20   6ed45eb  sign-off     +0.710             0        +0.047 0        0      clean make signoff, six PASS
+r21A  d75d0cc+ sign-off     +0.709             0        +0.047 0        n/a   B1, 38 nets, electrical fails
+r21B  159cd75+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, goals and record fail
+r21C  978df77+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, record, PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -98,3 +101,7 @@ the record sign-off of trial E). The r19 rows give sign-off's WNS at ss in
 ``r20_release_1_5.rst``: one ``make signoff`` on a clean checkout of 6ed45eb,
 SIGNOFF PASS for ``xcor``, ``xcor_eco1``, ``xcor_eco2``, ``xcor_eco3``,
 ``xcor_90`` and ``xcor_90_b0``; its WNS is that of B0 at ss in ``func``.
+
+Release 1.6: ``r21_revision_b1.rst`` (B1's metal ECO trials A and B on B0's
+database in the working tree, their sign-offs, and the record sign-off of
+trial B). The r21 rows give sign-off's WNS at ss in ``func``.

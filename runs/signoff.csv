@@ -41,6 +41,20 @@ xcor_90_b0,setup_slack_ns,0.709927
 xcor_90_b0,synth_cells,29557
 xcor_90_b0,timed_endpoints,51661
 xcor_90_b0,wire_length_um,2.24341e+06
+xcor_90_b1,bench_samples_per_cycle,2
+xcor_90_b1,cell_area_um2,448673
+xcor_90_b1,core_area_um2,5.52651e+06
+xcor_90_b1,die_area_um2,5.62936e+06
+xcor_90_b1,excepted_endpoints,40240
+xcor_90_b1,exceptions,28
+xcor_90_b1,hold_slack_ns,0.046769
+xcor_90_b1,max_delays_ns,51.111
+xcor_90_b1,period_ns,11.111
+xcor_90_b1,power_mw,82.9968
+xcor_90_b1,setup_slack_ns,0.70913
+xcor_90_b1,synth_cells,29557
+xcor_90_b1,timed_endpoints,51682
+xcor_90_b1,wire_length_um,2.24581e+06
 xcor_eco1,bench_samples_per_cycle,2
 xcor_eco1,cell_area_um2,434800
 xcor_eco1,core_area_um2,5.52651e+06
