@@ -111,7 +111,7 @@ target                                           result
                                                  fails
 ``grade90b1-scan-shift`` and bad case            8 chains shift; a swapped link fails chain 3 alone
 ``grade90b1-power-sources-check``                the feed points equal the committed list
-``grade90b1-spare-check`` and bad case           14 taken spares off their ties and driving logic, 1,162
+``grade90b1-spare-check`` and bad case           21 taken spares off their ties and driving logic, 1,155
                                                  left as the table less those taken; B0's layout fails
 ``grade90b1-eco-clean-bad``                      the stage fails on an antenna violation, a changed cell and
                                                  a slew violation
@@ -159,7 +159,7 @@ power on the workload at tt      83.02 mW            83.00 mW
 macro clock power, held reset    39.77 mW            0.00 mW
 cells, places, fill, clock tree  as placed           unchanged
 nets                             46,593              46,607 (14 new)
-spares                           1,176               1,162 left, 14 taken
+spares                           1,176               1,155 left, 21 taken
 ================================ =================== ===================
 
 Record sign-off
