@@ -23,11 +23,30 @@ Releases
 Release 1.6, revision B1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 is revision B1 of the 90 MHz grade. Its SRAM clock gates stop in
-a held reset and open at the first edge after the core leaves reset, and it
-is made as a metal-only ECO on B0. Its sign-off configuration is to be
-``signoff/xcor_90_b1.toml``. It has no release commit, run or verdict yet, so
-it is not signed off.
+Release 1.6 is revision B1 of the 90 MHz grade (*Release 1.6: revision B1 of
+the 90 MHz grade*). Its SRAM clock gates no longer open throughout a reset.
+Each enable takes ``rst_n & ~reset_q`` in place of ``~rst_n``, where
+``reset_q`` is a register on the free ``clk_smp`` that holds ``rst_n`` of the
+edge before. A held reset then gives each SRAM pin at most one pulse, at its
+first edge, and the first edge after the core leaves reset (``E0 + 2``) pulses
+every pin with its chip select high, so that every row is closed before the
+sweep's first write at ``E0 + 3``. The specification (SRAM clock pins) states
+the rule and the integration notes (Resets) its held-reset power, so you no
+longer need to stop ``clk_smp`` in a long reset.
+
+B1 is a metal-only ECO on B0's routed database (``make grade90b1-layout``).
+At each of the seven inverters of ``~rst_n`` that feed the gates' OR3
+enables, it takes a spare flop, a spare NOR2 and a spare ``buf_4`` of one
+cluster, 21 spares in all: 58 pin changes on 41 nets, routed again on met1 to
+met4 with two metal jumpers, and no cell added, removed, resized or moved.
+Its first layout (run r21, trial A) drove the long release nets from the
+NOR2 and broke the 0.5 ns slew limit, which the ECO stage now checks. The
+record sign-off of trial B gave SIGNOFF PASS ``xcor_90_b1`` with 30 passed
+(run r21): setup +0.709 ns (``func``), +2.375 ns (``shift``) and +7.053 ns
+(``capture``) at ss, hold +0.047 ns, 83.00 mW on the workload. In a held
+reset of 10,000 cycles the macros' clock power falls from 39.77 mW (B0) to
+0.00 mW (B1) at tt, estimates on the SRAM's typical view. The release run of
+commit 635e76c is run r22.
 
 Release 1.5, revision B0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,9 +273,17 @@ these checks:
        spare cells and the floorplan, scan and log checks with the floorplan
        check's bad case, the equivalence of its placed netlist to the grade's
        RTL and the early sign-off on its placed layout
+   * - 1.6, revision B1
+     - the lock, design and bench checks of its copy, its clock rule on the
+       RTL with the scan run and seven bad cases, the four-state reset check
+       with its bad case, and the check that its patch touches no logic that
+       the grade's mutant proofs reach, with its bad case
 
-All three placements (1.0, the grade and B0) fit in the 20 minutes that CI
-aims at. ``make ci`` took 1,113 s on a clean checkout of 966684d with an
+``make ci`` runs these in nine lanes side by side, each with a pinned thread
+count and 14 threads in all (``ci.mk``), and prints each lane's log at the
+end. It took 476 s on a clean checkout of 85ae17e with an empty HOME. Before
+the lanes, all three placements (1.0, the grade and B0) fit in the 20
+minutes that CI aims at. ``make ci`` took 1,113 s on a clean checkout of 966684d with an
 empty HOME, beside a sign-off and a layout build of the working tree, and
 1,214 s on a clean checkout of 6ed45eb at the lowest priority, beside the
 release run r20.
@@ -295,6 +322,12 @@ does the same for each later release:
    * - 1.5, revision B0
      - the layout (``make grade90b0-layout``), its checks and the antenna
        comparison on the grade's routed layout
+   * - 1.6, revision B1
+     - its RTL checks in the sign-off lane ahead of the first sign-off (clock
+       rule, resets at seeds 1 to 50, four-state check, held reset), the
+       metal ECO (``make grade90b1-layout``) as soon as B0's layout stands,
+       the checks of B0 on its layout and on its routed netlist with the
+       held-reset power in a lane of their own, and its sign-off after B0's
 
 Last, ``make handoff`` writes the hand-off views of all six layouts: GDS,
 LEF, Liberty for three corners, the netlist with and without supplies, SPEF
@@ -667,6 +700,9 @@ applicable:
    * - 1.5
      - ``xcor_90_b0``
      - r19 and r20
+   * - 1.6
+     - ``xcor_90_b1``
+     - r21 (working tree); its release run r22 is open
 
 The sign-off checks fall into three groups:
 
@@ -831,14 +867,34 @@ The README lists each of these in one line, in the same order.
   timed in neither. *Integration notes*, section *Scan test*, gives the
   tester a rule for it (review T8). B0 times it from a budget, which ``make
   grade90b0-scan-enable-paths`` measures at every end.
-- SRAM pins in a held reset. With ``rst_smp_n`` held low and ``clk_smp``
-  running, every SRAM pin pulses at every edge, which costs about 35 mW of
-  macro clock power on the typical view (review T12). The integration notes
-  advise stopping ``clk_smp`` in a long reset. Release 1.6 stops the gates in
-  a held reset, and it is not signed off yet.
-- Narrow pulse at reset. A reset asserted just before a ``clk_smp`` rising
-  edge can give an idle SRAM gate one narrow pulse (review T5). It meets the
-  chip select high and is argued harmless, not simulated.
+- SRAM pins in a held reset, releases 1.3 to 1.5. With ``rst_smp_n`` held
+  low and ``clk_smp`` running, every SRAM pin pulses at every edge, which
+  costs 39.77 mW of macro clock power at 90 MHz on B0's routed netlist, on
+  the typical view (run r21; about 35 mW at 80 MHz) (review T12). The
+  integration notes advise stopping ``clk_smp`` in a long reset with those
+  releases. Release 1.6 closes it: at most one pulse a pin, 0.00 mW.
+- Narrow pulse at reset, releases 1.3 to 1.5. A reset asserted just before a
+  ``clk_smp`` rising edge can give an idle SRAM gate one narrow pulse (review
+  T5). It meets the chip select high and is argued harmless, not simulated.
+  Release 1.6 closes it for idle gates.
+- Narrow pulses left in B1. A reset asserted inside a gate's setup window in a
+  cycle that selects its port (with no access at the edge before) lowers that
+  gate's enable through the chip select, and a reset asserted again between
+  ``E0 + 1`` and ``E0 + 2`` lowers every gate's release term, untimed. Either
+  can give a narrow pulse, which the pulse at ``E0 + 2`` of the next release
+  follows. Both are argued only (review P2); the interface sets no least high
+  time between two resets.
+- Reach of B1's spares. B1's flops, NOR2 and buffers stand in unit clusters,
+  up to 554 um from the OR3 enables they serve, beyond the 200 um reach of
+  B0's plan, with each long wire driven by B0's inverter or a cluster
+  ``buf_4``. B1 takes both plain flops of fir cluster 0, so the next
+  free-clock plain flops for the west REF gates lie 593 to 639 um away, and
+  the SRAM clusters hold no flop on the free clock (review P6).
+- B1's margins. B1 gives up 0.53 ns of setup in ``shift`` at ss (+2.375 ns
+  against +2.903 ns), on the reset pin's path into the SRAM gates through the
+  NOR2 and buffer. Its worst changed net stands at 94.4% of the antenna rule
+  (``_1227_``, met3 side area), above the 90% that the repair aims for
+  (review P5).
 - Open row after shift. The cycles after shift may leave an SRAM row open
   until the port's next pulse or the next reset (the rule's exception). The
   integration notes require both resets after scan test.

@@ -48,9 +48,9 @@ r19C  e74cb35+ sign-off     +1.257             0        +0.041 0        0      B
 r19D  966684d+ sign-off     +1.257             0        +0.041 0        0      B0, LEF copy, 315 diodes, record
 r19E  be39940  sign-off     +0.710             0        +0.047 0        0      B0, 45,354 cells, 1,176 spares, PASS
 r20   6ed45eb  sign-off     +0.710             0        +0.047 0        0      clean make signoff, six PASS
-r21A  d75d0cc+ sign-off     +0.709             0        +0.047 0        n/a   B1, 38 nets, electrical fails
+r21A  1d294b6+ sign-off     +0.709             0        +0.047 0        n/a   B1, 38 nets, electrical fails
 r21B  159cd75+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, goals and record fail
-r21C  978df77+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, record, PASS
+r21C  a16c279+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, record, PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,

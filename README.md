@@ -9,7 +9,7 @@ block with eight sky130 SRAM macros and a scheduled clock skew on the SRAM read
 clocks, built for 12.5 ns (80 MHz) at ss 1.60 V 100 C, and for 11.111 ns in the
 90 MHz grade of release 1.4 on.
 
-<img src="doc/images/layout_90_b0.png" width="360" alt="Routed layout of release 1.5, revision B0 of the 90 MHz grade">
+<img src="doc/images/layout_90_b1.png" width="360" alt="Routed layout of release 1.6, revision B1 of the 90 MHz grade">
 
 The [*Oswestry-XCOR user guide*](doc/user_guide.rst) describes each release,
 gives the targets of every release with their sources, and explains each open
@@ -25,7 +25,7 @@ item below in full.
 | 1.3 | test closure with the `capture` mode, resets from random starts and every flop on a chain (ECO on 1.2) | 0e2784d | `signoff/xcor_eco3.toml` | r16 | SIGNOFF PASS |
 | 1.4 | 90 MHz speed grade in the 1.3 slot | bb5514c | `signoff/xcor_90.toml` | r18 | SIGNOFF PASS |
 | 1.5 | revision B0 of the grade, with 1,176 spare cells, a timed `scan_en` and antenna repair from its cause | 6ed45eb | `signoff/xcor_90_b0.toml` | r20 | SIGNOFF PASS |
-| 1.6 | revision B1: SRAM clock gates stop in a held reset and open at the first edge after the core leaves reset (metal-only ECO on B0) | open | `signoff/xcor_90_b1.toml` | open | open |
+| 1.6 | revision B1: SRAM clock gates stop in a held reset and open at the first edge after the core leaves reset (metal-only ECO on B0, 21 spares) | 635e76c | `signoff/xcor_90_b1.toml` | r22 (running); r21 | SIGNOFF PASS in r21; release run open |
 
 Run r20 ran one `make signoff` on a clean checkout of commit 6ed45eb, with an
 empty `build/` folder and the locked limits beside it. It rebuilt releases 1.0
@@ -33,32 +33,39 @@ to 1.4, built B0, and ended in SIGNOFF PASS for `xcor`, `xcor_eco1`,
 `xcor_eco2`, `xcor_eco3`, `xcor_90` and `xcor_90_b0`, with the project's own
 checks passing on each layout. `signoff/pending` is empty. Only a run that ends
 in SIGNOFF PASS at every level, with those checks passing, signs a release off.
-Release 1.6 has had no such run yet and is not signed off.
+Release 1.6 (commit 635e76c) passed its whole sign-off with `--record` in the
+working tree (run r21, SIGNOFF PASS `xcor_90_b1`, 30 passed), and its release
+run r22 is under way, so it is not yet signed off.
 
 ## Targets and results
 
 The B0 figures are from run r20 on commit 6ed45eb, which gave again those of
-its development run r19 on the same final DEF. A figure marked r18 comes from
-the grade's release run on the RTL that B0 shares. Timing and power that touch
+its development run r19 on the same final DEF. The B1 figures are from run
+r21 (its record sign-off and the checks of trial B in the working tree at
+a16c279, whose layout, RTL and configuration equal those of 635e76c). A
+figure marked r18 comes from the grade's release run on the RTL that B0
+shares. Timing and power that touch
 an SRAM rest on its typical-only view and are estimates.
 
-| target | limit | B0 (r20) | B1 (run to come) |
+| target | limit | B0 (r20) | B1 (r21) |
 |---|---|---|---|
-| clock | 11.111 ns at ss 1.60 V 100 C, 5% OCV | setup slack +0.710 ns (func), +2.903 ns (shift), +7.053 ns (capture) | |
-| hold at ff 1.95 V -40 C, every mode | 0 ns with 0.05 ns uncertainty | +0.047 ns | |
-| throughput | 2 samples per cycle | 2.0 (r18) | |
-| latency to the strain FIFO | constant, at most 31 cycles | 27 cycles exactly (r18) | |
-| `scan_en` budget | 0 to 10 ns after a tester pulse | 6,179 ends met, setup +7.053 ns at ss, hold +0.527 ns at ff | |
-| placed cells | about 37,000 | 45,354, with 350 repair diodes and 1,176 spares | |
-| clk_smp insertion delay | at most 4.0 ns | 3.858 ns at ss, 1.519 ns at ff | |
-| skew outside the schedule | at most 0.7 ns | 0.281 ns at ss, 0.224 ns at ff | |
-| scheduled offsets | within 0.15 ns | REF 0.60 ns early, worst miss 0.066 ns at ss, 0.071 ns at ff | |
-| hold buffers | under 8% of cell area | 0.36% (398 cells) | |
-| scan | every flop on a chain | 6,095 of 6,095 scan flops on 8 chains | |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.332% | |
-| power | at most 90 mW on the workload | 83.0 mW at tt | |
-| slot of 1.3 and 1.4 | same outline, ports, pins, met5 and via4 | equal to the 1.4 layout | |
-| antenna, DRC, LVS | clean | clean | |
+| clock | 11.111 ns at ss 1.60 V 100 C, 5% OCV | setup slack +0.710 ns (func), +2.903 ns (shift), +7.053 ns (capture) | setup slack +0.709 ns (func), +2.375 ns (shift), +7.053 ns (capture) |
+| hold at ff 1.95 V -40 C, every mode | 0 ns with 0.05 ns uncertainty | +0.047 ns | +0.047 ns |
+| throughput | 2 samples per cycle | 2.0 (r18) | 2 (bench) |
+| latency to the strain FIFO | constant, at most 31 cycles | 27 cycles exactly (r18) | 27 cycles (bench) |
+| `scan_en` budget | 0 to 10 ns after a tester pulse | 6,179 ends met, setup +7.053 ns at ss, hold +0.527 ns at ff | the same |
+| placed cells | about 37,000 | 45,354, with 350 repair diodes and 1,176 spares | 45,354, 21 spares taken, 1,155 left |
+| clk_smp insertion delay | at most 4.0 ns | 3.858 ns at ss, 1.519 ns at ff | the same |
+| skew outside the schedule | at most 0.7 ns | 0.281 ns at ss, 0.224 ns at ff | the same |
+| scheduled offsets | within 0.15 ns | REF 0.60 ns early, worst miss 0.066 ns at ss, 0.071 ns at ff | worst miss 0.065 ns at ss, 0.070 ns at ff |
+| hold buffers | under 8% of cell area | 0.36% (398 cells) | the same |
+| scan | every flop on a chain | 6,095 of 6,095 scan flops on 8 chains | the same, shift through every chain |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.332% | 0.332% |
+| power | at most 90 mW on the workload | 83.0 mW at tt | 83.0 mW at tt |
+| slot of 1.3 and 1.4 | same outline, ports, pins, met5 and via4 | equal to the 1.4 layout | equal to B0 |
+| SRAM clock power in a held reset | B1 at most a tenth of B0 | 10,000 pulses a pin, 39.77 mW (r21) | at most 1 pulse a pin, 0.00 mW |
+| metal-only change of B0 | no cell changed, at most 41 nets | | 0 cells, 41 nets, base layers and clock tree equal to B0 |
+| antenna, DRC, LVS | clean | clean | clean, worst changed net at 94.4% of the rule |
 
 ## Building and testing
 
@@ -69,8 +76,9 @@ in `tools/` names, with their versions and the step that each runs.
 
 - `make ci` is the test command, which CI runs through `.ci/run`. It runs
   sign-off's function checks, then synthesis and placement with their checks,
-  equivalence and the early sign-off for 1.0, the grade and B0, in about
-  20 minutes.
+  equivalence and the early sign-off for 1.0, the grade and B0, and B1's
+  RTL checks, in nine lanes side by side: 476 s on a clean checkout of
+  85ae17e.
 - `make signoff` rebuilds every release from a clean checkout to GDS, runs the
   project's checks and the whole sign-off of each layout, and writes the
   hand-off views under `build/`. It took 15,088 s in run r20.
@@ -96,8 +104,11 @@ The user guide, section *Open items and known weaknesses*, gives each in full.
 - The SRAM clock rule is checked by the project's own checker, outside sign-off's bench and mutant check.
 - Sign-off's bench holds one resets run from a random start, and seeds 1 to 50 run outside it.
 - Releases 1.0 to 1.4 hold `scan_en` constant in both test modes, so its change is not timed (T8).
-- A held `rst_smp_n` with `clk_smp` running pulses every SRAM pin, about 35 mW (T12).
-- A reset just before a `clk_smp` edge can give an idle SRAM gate one narrow pulse, not simulated (T5).
+- Releases 1.3 to 1.5 pulse every SRAM pin in a held reset, 39.77 mW on B0 at 90 MHz; closed in 1.6 (T12).
+- In 1.3 to 1.5 a reset just before a `clk_smp` edge can give an idle SRAM gate a narrow pulse; closed in 1.6 (T5).
+- In B1 a reset asserted in a selecting cycle, or again between E0+1 and E0+2, can still give a gate a narrow pulse, argued only (P2).
+- B1's reset_q flops lie up to 554 um from the enables they serve, beyond B0's 200 um reach, and use both plain flops of fir cluster 0 (P6).
+- B1 gives up 0.53 ns of setup in shift (reset pin into the SRAM gates) and its worst changed net stands at 94.4% of the antenna rule (P5).
 - The cycles after shift may leave an SRAM row open, so both resets are required after scan test.
 - The open row of a stopped clock is argued from the macro's transistor netlist, not simulated.
 - The 80 MHz layouts keep REF at 0.55 ns, since the even split needs new pads in six branches.
