@@ -45,8 +45,10 @@ record sign-off of trial B gave SIGNOFF PASS ``xcor_90_b1`` with 30 passed
 (run r21): setup +0.709 ns (``func``), +2.375 ns (``shift``) and +7.053 ns
 (``capture``) at ss, hold +0.047 ns, 83.00 mW on the workload. In a held
 reset of 10,000 cycles the macros' clock power falls from 39.77 mW (B0) to
-0.00 mW (B1) at tt, estimates on the SRAM's typical view. The release run of
-commit 635e76c is run r22.
+0.00 mW (B1) at tt, estimates on the SRAM's typical view. One ``make
+signoff`` on a clean checkout of commit 635e76c (run r22, 17,774 s) rebuilt
+1.0 to 1.5 byte for byte, built B1 with the same final DEF as r21 and gave
+SIGNOFF PASS for all seven configurations.
 
 Release 1.5, revision B0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +340,8 @@ B0 the list of spare cells. They go to ``build/handoff/``,
 
 Each release's sign-off runs beside the next release's build, one sign-off at
 a time with 7 threads beside the layout's 8. ``make signoff`` took 251
-minutes in run r20 (15,088 s), against 168 minutes in run r18 without B0.
+minutes in run r20 (15,088 s), against 168 minutes in run r18 without B0,
+and 296 minutes in run r22 (17,774 s) with B1.
 Every stage writes under ``build/`` and is redone when the content of its
 inputs changes.
 
@@ -684,25 +687,25 @@ applicable:
      - runs with SIGNOFF PASS
    * - 1.0
      - ``xcor``
-     - r08, r11, r12B, r14B, r16, r18 and r20
+     - r08, r11, r12B, r14B, r16, r18, r20 and r22
    * - 1.1
      - ``xcor_eco1``
-     - r11, r12B, r14B, r16, r18 and r20
+     - r11, r12B, r14B, r16, r18, r20 and r22
    * - 1.2
      - ``xcor_eco2``
-     - r14B, r16, r18 and r20
+     - r14B, r16, r18, r20 and r22
    * - 1.3
      - ``xcor_eco3``
-     - r16, r18 and r20
+     - r16, r18, r20 and r22
    * - 1.4
      - ``xcor_90``
-     - r18 and r20
+     - r18, r20 and r22
    * - 1.5
      - ``xcor_90_b0``
-     - r19 and r20
+     - r19, r20 and r22
    * - 1.6
      - ``xcor_90_b1``
-     - r21 (working tree); its release run r22 is open
+     - r21 and r22
 
 The sign-off checks fall into three groups:
 
@@ -715,7 +718,7 @@ The sign-off checks fall into three groups:
   power, IR drop, goals and the record, and for 1.1 to 1.5 the frozen table
   against an earlier layout.
 
-The project's own checks pass on all six layouts, and each is seen to fail on
+The project's own checks pass on all seven layouts, and each is seen to fail on
 its bad-input case. They cover the floorplan and scan targets, the clock
 targets (insertion, skew, offsets, hold-buffer share), scan shift through
 every chain, the four-state reset check, the feed points of the drop
@@ -895,6 +898,10 @@ The README lists each of these in one line, in the same order.
   NOR2 and buffer. Its worst changed net stands at 94.4% of the antenna rule
   (``_1227_``, met3 side area), above the 90% that the repair aims for
   (review P5).
+- Length of the release run. ``make signoff`` took 17,774 s with B1 (run
+  r22), 2,686 s over r20. B1's RTL checks (mainly the resets at seeds 1 to
+  50) run in the sign-off lane ahead of the first sign-off and delayed it by
+  660 s, and B1's hand-off views come last in their lane, about 20 minutes.
 - Open row after shift. The cycles after shift may leave an SRAM row open
   until the port's next pulse or the next reset (the rule's exception). The
   integration notes require both resets after scan test.

@@ -51,6 +51,7 @@ r20   6ed45eb  sign-off     +0.710             0        +0.047 0        0      c
 r21A  1d294b6+ sign-off     +0.709             0        +0.047 0        n/a   B1, 38 nets, electrical fails
 r21B  159cd75+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, goals and record fail
 r21C  a16c279+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, record, PASS
+r22   635e76c  sign-off     +0.709             0        +0.047 0        0      clean make signoff, seven PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -105,3 +106,7 @@ SIGNOFF PASS for ``xcor``, ``xcor_eco1``, ``xcor_eco2``, ``xcor_eco3``,
 Release 1.6: ``r21_revision_b1.rst`` (B1's metal ECO trials A and B on B0's
 database in the working tree, their sign-offs, and the record sign-off of
 trial B). The r21 rows give sign-off's WNS at ss in ``func``.
+``r22_release_1_6.rst``: one ``make signoff`` on a clean checkout of 635e76c,
+SIGNOFF PASS for ``xcor``, ``xcor_eco1``, ``xcor_eco2``, ``xcor_eco3``,
+``xcor_90``, ``xcor_90_b0`` and ``xcor_90_b1``; its WNS is that of B1 at ss in
+``func``.

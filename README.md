@@ -25,7 +25,7 @@ item below in full.
 | 1.3 | test closure with the `capture` mode, resets from random starts and every flop on a chain (ECO on 1.2) | 0e2784d | `signoff/xcor_eco3.toml` | r16 | SIGNOFF PASS |
 | 1.4 | 90 MHz speed grade in the 1.3 slot | bb5514c | `signoff/xcor_90.toml` | r18 | SIGNOFF PASS |
 | 1.5 | revision B0 of the grade, with 1,176 spare cells, a timed `scan_en` and antenna repair from its cause | 6ed45eb | `signoff/xcor_90_b0.toml` | r20 | SIGNOFF PASS |
-| 1.6 | revision B1: SRAM clock gates stop in a held reset and open at the first edge after the core leaves reset (metal-only ECO on B0, 21 spares) | 635e76c | `signoff/xcor_90_b1.toml` | r22 (running); r21 | SIGNOFF PASS in r21; release run open |
+| 1.6 | revision B1: SRAM clock gates stop in a held reset and open at the first edge after the core leaves reset (metal-only ECO on B0, 21 spares) | 635e76c | `signoff/xcor_90_b1.toml` | r22 | SIGNOFF PASS |
 
 Run r20 ran one `make signoff` on a clean checkout of commit 6ed45eb, with an
 empty `build/` folder and the locked limits beside it. It rebuilt releases 1.0
@@ -33,21 +33,23 @@ to 1.4, built B0, and ended in SIGNOFF PASS for `xcor`, `xcor_eco1`,
 `xcor_eco2`, `xcor_eco3`, `xcor_90` and `xcor_90_b0`, with the project's own
 checks passing on each layout. `signoff/pending` is empty. Only a run that ends
 in SIGNOFF PASS at every level, with those checks passing, signs a release off.
-Release 1.6 (commit 635e76c) passed its whole sign-off with `--record` in the
-working tree (run r21, SIGNOFF PASS `xcor_90_b1`, 30 passed), and its release
-run r22 is under way, so it is not yet signed off.
+Run r22 ran one `make signoff` on a clean checkout of commit 635e76c in the
+same way. It rebuilt releases 1.0 to 1.5 byte for byte, built B1 on B0's
+database, and ended in SIGNOFF PASS for all seven configurations,
+`xcor_90_b1` (30 passed) included, with the project's own checks passing on
+each layout. Release 1.6 is signed off.
 
 ## Targets and results
 
 The B0 figures are from run r20 on commit 6ed45eb, which gave again those of
 its development run r19 on the same final DEF. The B1 figures are from run
-r21 (its record sign-off and the checks of trial B in the working tree at
-a16c279, whose layout, RTL and configuration equal those of 635e76c). A
+r22 on commit 635e76c, which gave again those of its development run r21 on
+the same final DEF. A
 figure marked r18 comes from the grade's release run on the RTL that B0
 shares. Timing and power that touch
 an SRAM rest on its typical-only view and are estimates.
 
-| target | limit | B0 (r20) | B1 (r21) |
+| target | limit | B0 (r20) | B1 (r22) |
 |---|---|---|---|
 | clock | 11.111 ns at ss 1.60 V 100 C, 5% OCV | setup slack +0.710 ns (func), +2.903 ns (shift), +7.053 ns (capture) | setup slack +0.709 ns (func), +2.375 ns (shift), +7.053 ns (capture) |
 | hold at ff 1.95 V -40 C, every mode | 0 ns with 0.05 ns uncertainty | +0.047 ns | +0.047 ns |
@@ -63,7 +65,7 @@ an SRAM rest on its typical-only view and are estimates.
 | static IR drop | at most 3% per rail, 3 mW per SRAM | 0.332% | 0.332% |
 | power | at most 90 mW on the workload | 83.0 mW at tt | 83.0 mW at tt |
 | slot of 1.3 and 1.4 | same outline, ports, pins, met5 and via4 | equal to the 1.4 layout | equal to B0 |
-| SRAM clock power in a held reset | B1 at most a tenth of B0 | 10,000 pulses a pin, 39.77 mW (r21) | at most 1 pulse a pin, 0.00 mW |
+| SRAM clock power in a held reset | B1 at most a tenth of B0 | 10,000 pulses a pin, 39.77 mW (r22) | at most 1 pulse a pin, 0.00 mW |
 | metal-only change of B0 | no cell changed, at most 41 nets | | 0 cells, 41 nets, base layers and clock tree equal to B0 |
 | antenna, DRC, LVS | clean | clean | clean, worst changed net at 94.4% of the rule |
 
@@ -81,7 +83,8 @@ in `tools/` names, with their versions and the step that each runs.
   85ae17e.
 - `make signoff` rebuilds every release from a clean checkout to GDS, runs the
   project's checks and the whole sign-off of each layout, and writes the
-  hand-off views under `build/`. It took 15,088 s in run r20.
+  hand-off views under `build/`. It took 17,774 s in run r22 (15,088 s in
+  r20 without B1).
 
 The user guide, section *Building and testing*, lists what each command runs
 for each release.
@@ -109,6 +112,7 @@ The user guide, section *Open items and known weaknesses*, gives each in full.
 - In B1 a reset asserted in a selecting cycle, or again between E0+1 and E0+2, can still give a gate a narrow pulse, argued only (P2).
 - B1's reset_q flops lie up to 554 um from the enables they serve, beyond B0's 200 um reach, and use both plain flops of fir cluster 0 (P6).
 - B1 gives up 0.53 ns of setup in shift (reset pin into the SRAM gates) and its worst changed net stands at 94.4% of the antenna rule (P5).
+- `make signoff` took 17,774 s with B1, 18% over r20's 15,088 s, mostly behind B1's RTL checks in the sign-off lane and its hand-off at the end.
 - The cycles after shift may leave an SRAM row open, so both resets are required after scan test.
 - The open row of a stopped clock is argued from the macro's transistor netlist, not simulated.
 - The 80 MHz layouts keep REF at 0.55 ns, since the even split needs new pads in six branches.
