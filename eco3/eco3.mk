@@ -1,16 +1,20 @@
 # Release 1.3 sources
 # The patches of release 1.3 apply after those of release 1.2, to a copy of their own: first the
-# assertion fix, which leaves the logic of 1.2 as it is, then the changes of the design.
+# assertion fix, which leaves the logic of 1.2 as it is, then the changes of the design. Release 1.7's
+# FIFO check patches come last, so that the grade's copies take them too.
 
 ECO3_DIR := build/eco3
 ECO3_ASSERTION_PATCH := eco3/assertions.patch
 ECO3_RTL_PATCH := eco3/rtl.patch
 ECO3_TB_PATCH := $(wildcard eco3/tb.patch)
+FIFO_CHECKS_RTL_PATCH := fifo_checks/rtl.patch
+FIFO_CHECKS_TB_PATCH := $(wildcard fifo_checks/tb.patch)
 ECO3_DESIGN := eco3/design.json
 ECO3_FIELD := python3 -c 'import json, sys; value = json.load(open("$(ECO3_DESIGN)")); [value := value[key] for key in sys.argv[1:]]; print("\n".join(value) if isinstance(value, list) else value)'
 ECO3_RTL_FILES := $(shell $(ECO3_FIELD) files)
 ECO3_BENCH_FILES := $(shell $(ECO3_FIELD) bench files)
-ECO3_SOURCE_INPUTS = $(ECO2_SOURCE_INPUTS) $(ECO3_ASSERTION_PATCH) $(ECO3_RTL_PATCH) $(ECO3_TB_PATCH)
+ECO3_SOURCE_INPUTS = $(ECO2_SOURCE_INPUTS) $(ECO3_ASSERTION_PATCH) $(ECO3_RTL_PATCH) $(ECO3_TB_PATCH) $(FIFO_CHECKS_RTL_PATCH) \
+  $(FIFO_CHECKS_TB_PATCH)
 
 .PHONY: eco3-sources eco3-always
 eco3-sources: $(ECO3_DIR)/sources.done
@@ -27,6 +31,8 @@ $(ECO3_DIR)/sources.done: $(ECO3_DIR)/sources.sha $(ECO2_DIR)/sources.done
 	patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO3_DIR) < $(ECO3_ASSERTION_PATCH)
 	patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO3_DIR) < $(ECO3_RTL_PATCH)
 	$(if $(ECO3_TB_PATCH),patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO3_DIR) < $(ECO3_TB_PATCH))
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO3_DIR) < $(FIFO_CHECKS_RTL_PATCH)
+	$(if $(FIFO_CHECKS_TB_PATCH),patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO3_DIR) < $(FIFO_CHECKS_TB_PATCH))
 	for file in $(ECO3_RTL_FILES) $(ECO3_BENCH_FILES); do test -s $$file; done
 	touch $@
 
