@@ -158,7 +158,7 @@ and closes every row. A reset held for 10,000 cycles gives each pin at most
 one pulse, and the SRAMs' clock power in it falls to 0.00 mW on B1's routed
 netlist (typical view, an estimate). This holds with ``clk_smp`` stopped
 during the reset too, as long as it runs for the three edges after the
-release. The
+release. ``clk_smp`` must run when you release ``rst_smp_n``. The
 *Oswestry-XCOR interface specification* (Resets) gives what each reset does,
 and the *Oswestry-XCOR specification* (Start-up) gives the 400 ``clk_smp``
 cycles after the release before a trigger is accepted.
@@ -470,6 +470,11 @@ gate (16 samples)                 10.0 m                8.89 m
 search range (plus or minus)      6.25 m                5.56 m
 FIFO write after ``t0``           24 edges (300 ns)     27 edges (300 ns)
 gate word at the host port        at most 420 ns        at most 420 ns
+                                  (480 ns for a word    (480 ns for a word
+                                  written within 4      written within 4
+                                  ``clk_host`` periods  ``clk_host`` periods
+                                  after ``rst_host_n``  after ``rst_host_n``
+                                  ends)                 ends)
 time-stamp of gate ``g``          ``8g + 31`` cycles    ``8g + 34`` cycles
                                   after the trigger     after the trigger
                                   pair                  pair

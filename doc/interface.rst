@@ -14,7 +14,7 @@ port                      dir   width clock      use
 ``clk_smp``               in    1                core and sample bus clock, 80 MHz (90 MHz grade: 90 MHz)
 ``rst_smp_n``             in    1     async      reset of the ``clk_smp`` domain
 ``smp_valid``             in    1     clk_smp    the pair on ``smp_data`` is valid
-``smp_data``              in    28    clk_smp    two 14-bit samples, earlier in 13:0
+``smp_data``              in    28    clk_smp    two 14-bit two's complement samples, earlier in 13:0
 ``smp_trigger``           in    1     clk_smp    probe pulse launched (with ``smp_valid``)
 ``clk_host``              in    1                host stream clock, 50 MHz
 ``rst_host_n``            in    1     async      reset of the ``clk_host`` domain
@@ -41,8 +41,9 @@ Both host directions are valid/ready streams: a word moves at a rising edge of
 ``clk_host`` at which both ``valid`` and ``ready`` are high. Once
 ``host_out_valid`` is high, it and ``host_out_data`` hold until the word moves.
 ``host_out_data`` is 0 after ``rst_host_n`` and otherwise keeps the last word
-presented. The block may lower ``host_in_ready`` at any time; the host may
-hold ``host_in_valid`` high for as long as it likes.
+presented. The host holds ``host_in_valid`` and ``host_in_data`` in the same
+way until the word moves. The block may lower ``host_in_ready`` at any time; the
+host may hold ``host_in_valid`` high for as long as it likes.
 
 Gate word
 ~~~~~~~~~
@@ -93,11 +94,15 @@ A gate word dropped at edge ``E`` counts in the first header written after
 header written at ``T + 2`` or later. Both counters are cleared when a header
 is written.
 
-Words leave the FIFO in the order written. The FIFO holds 16 words. With the
+Words leave the FIFO in the order written. The FIFO holds 16 words, the one
+on ``host_out_data`` included. A word taken from the strain FIFO at a
+``clk_host`` edge frees its place for a gate word written from the fifth
+``clk_smp`` edge after it (the sixth where the two edges nearly meet). With the
 FIFO empty and the host ready, a word written at a ``clk_smp`` edge is on
-``host_out_data`` within 6 ``clk_host`` periods, so a gate word reaches the
-host port at most 24 ``clk_smp`` cycles (27 in the 90 MHz grade) plus 6
-``clk_host`` periods after its last pair was captured.
+``host_out_data`` within 6 ``clk_host`` periods, or 9 for a word written within
+4 ``clk_host`` periods after ``rst_host_n`` ends, so a gate word reaches the
+host port at most 24 ``clk_smp`` cycles (27 in the 90 MHz grade) plus that
+number of ``clk_host`` periods after its last pair was captured.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -132,9 +137,13 @@ synchronizer and clears its own side of both FIFOs on its own clock edge.
 Every Gray pointer passes four flops into the other domain, two more than the
 reset, so a domain always sees the other's reset before the cleared pointer.
 While either domain is in reset, or the other domain has not yet seen the
-reset end, ``host_out_valid`` and ``host_in_ready`` are low and no transfer
-takes place. After ``rst_smp_n`` falls, both are low by the fourth ``clk_host``
-edge.
+reset end, no ``clk_host`` edge samples ``host_out_valid`` or
+``host_in_ready`` high, so no transfer takes place. The one exception is the
+first edges after ``rst_smp_n`` falls: both are low by the fourth ``clk_host``
+edge after the fall, and a configuration word taken before then is lost. After
+``rst_smp_n`` is released, both can rise at the second ``clk_host`` edge after
+the release, a few ns before the core leaves reset at ``E0 + 1``, so the first
+edge that samples them high comes after ``E0 + 1``.
 
 Each reset pin must be held low for at least 100 ns (eight ``clk_smp``
 cycles, nine in the 90 MHz grade, and five ``clk_host`` cycles), which covers
@@ -155,9 +164,14 @@ reset                        effect
 ``rst_host_n`` alone         The host side of both FIFOs is cleared, so words
                              in the strain FIFO and configuration words not
                              yet applied are lost. Traces, gate state and
-                             configuration carry on. Gate words that reach
-                             the FIFO while the core sees the host in reset
-                             are dropped and counted; a header waits.
+                             configuration carry on. The core sees
+                             ``rst_host_n`` fall and rise at the second
+                             ``clk_smp`` edge after each (the third where the
+                             change nearly meets an edge). Gate words written
+                             at the edges before it sees the fall are lost
+                             with the FIFO, and those from the next edge
+                             until it sees the release are dropped and
+                             counted; a header waits.
 both                         Both of the above.
 ============================ ================================================
 

@@ -292,7 +292,8 @@ Special cases
 - The header of a trace is written as soon as the FIFO has a free write cycle,
   so it can arrive between the last gate words of the previous trace.
 - A gate word that finds the strain FIFO full is dropped and counted, and the
-  next header reports the count. Nothing else is ever dropped.
+  next header reports the count. Apart from a waiting header that a newer one
+  replaces, and the words that a reset clears, nothing else is dropped.
 
 Implementation
 --------------

@@ -34,7 +34,13 @@ FIFO write after ``t0``                      300 ns         300 ns
 gate word at the host port after ``t0``      at most 420 ns at most 420 ns
                                              (24 cycles and (27 cycles and
                                              6 ``clk_host`` 6 ``clk_host``
-                                             periods)       periods)
+                                             periods, 480   periods, 480
+                                             ns for a word  ns for a word
+                                             written within written within
+                                             4 ``clk_host`` 4 ``clk_host``
+                                             periods after  periods after
+                                             ``rst_host_n`` ``rst_host_n``
+                                             ends)          ends)
 time-stamp offset of gate ``g``              ``8g + 31``    ``8g + 34``
                                              cycles         cycles
 ============================================ ============== ==============
