@@ -57,6 +57,7 @@ include grade90b1/checks.mk
 include grade90b1/power.mk
 include grade90b1/grade90b1.mk
 include grade90b1/layout_checks.mk
+include fifo_checks/fifo_checks.mk
 include fifo_checks/netlists.mk
 
 # Sign-off runs
