@@ -85,7 +85,9 @@ signoff-full: finish $(SRAM_ANTENNA_LEF)
 # database. The sign-offs run one at a time, since each writes the run record, with one thread fewer
 # than the layout steps' eight, so that the two lanes together fit the machine's cores. B1's metal
 # ECO starts as soon as B0's layout stands, and B1's checks run in a third lane beside B0's checks and
-# the hand-off. Inside each step the targets run in turn.
+# the hand-off. Release 1.7 changes assertions alone: its capture test runs in the sign-off lane, and
+# the comparison of its netlists and final DEFs with 1.6's follows B1's checks. Inside each step the
+# targets run in turn.
 RELEASE_1_0 := synth equivalence mutant-proofs backend power-sources-check power-sources-check-bad \
   scan-shift scan-shift-bad xstate xstate-bad
 RELEASE_1_1 := eco-mutant-proofs eco1-layout eco-checks
@@ -104,15 +106,18 @@ RELEASE_1_6_LAYOUT := grade90b1-synth grade90b1-layout
 RELEASE_1_6 := grade90b1-layout-checks grade90b1-netlist-checks grade90b1-held-reset-netlist grade90b1-held-reset-power \
   grade90b1-held-reset-power-bad
 RELEASE_1_6_FUNCTION := grade90b1-function grade90b1-held-reset
+RELEASE_1_7 := fifo-checks-netlists fifo-checks-netlists-bad fifo-checks-layouts fifo-checks-layouts-bad
+RELEASE_1_7_FUNCTION := fifo-checks-capture-resets fifo-checks-capture-resets-bad
 RELEASE_HANDOFF := handoff handoff-check-bad handoff-sdc-bad
 PIPELINE_SIGNOFF_THREADS := 7
 
 .PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-function-1.4 release-handoff
 .PHONY: release-1.5-layout release-1.6-layout release-1.6 release-function-1.6 release-signoff-1.6
+.PHONY: release-1.7 release-function-1.7
 .PHONY: release-signoff-1.0 release-signoff-1.1 release-signoff-1.2 release-signoff-1.3 release-signoff-1.4
 .PHONY: release-signoff-1.5
 signoff:
-	$(MAKE) -j 3 release-signoff-1.6 release-handoff release-1.6
+	$(MAKE) -j 3 release-signoff-1.6 release-handoff release-1.7
 
 release-1.0:
 	$(MAKE) -j 1 $(RELEASE_1_0)
@@ -132,6 +137,8 @@ release-1.6-layout: release-1.5-layout
 	$(MAKE) -j 1 $(RELEASE_1_6_LAYOUT)
 release-1.6: release-1.6-layout
 	$(MAKE) -j 1 $(RELEASE_1_6)
+release-1.7: release-1.6
+	$(MAKE) -j 1 $(RELEASE_1_7)
 release-handoff: release-1.5 release-1.6-layout
 	$(MAKE) -j 1 $(RELEASE_HANDOFF)
 
@@ -141,8 +148,10 @@ release-function-1.4:
 	$(MAKE) -j 1 $(RELEASE_1_4_FUNCTION)
 release-function-1.6: release-function-1.4
 	$(MAKE) -j 1 $(RELEASE_1_6_FUNCTION)
+release-function-1.7: release-function-1.6
+	$(MAKE) -j 1 $(RELEASE_1_7_FUNCTION)
 
-release-signoff-1.0: release-1.0 release-function-1.4 release-function-1.6
+release-signoff-1.0: release-1.0 release-function-1.4 release-function-1.6 release-function-1.7
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) signoff-full
 release-signoff-1.1: release-1.1 release-signoff-1.0
 	$(MAKE) -j 1 SIGNOFF_THREADS=$(PIPELINE_SIGNOFF_THREADS) eco-signoff-full

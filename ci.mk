@@ -9,10 +9,12 @@
 #
 # | lane        | threads | follows        | work                                                      |
 # |-------------|---------|----------------|-----------------------------------------------------------|
-# | layout      | 8       |                | placements and equivalence of releases 1.0, 1.4 and 1.5   |
+# | layout      | 8       |                | placements and equivalence of releases 1.0, 1.4 and 1.5,  |
+# |             |         |                | netlists with and without release 1.7's patch             |
 # | function    | 4       |                | function checks of release 1.0, coverage and mutants      |
 # | proofs      | 2       |                | mutant proofs of releases 1.0 to 1.2                      |
-# | simulation  | 4       | layout         | reset and clock rule simulations, revision B1's checks    |
+# | simulation  | 4       | layout         | reset and clock rule simulations, revision B1's checks,   |
+# |             |         |                | release 1.7's capture test                                |
 # | early-90    | 2       | layout         | early sign-off of the grade, mutant proofs of release 1.3 |
 # | early-b0    | 2       | layout         | early sign-off and function checks of B0                  |
 # | early       | 2       | proofs, layout | early sign-off of release 1.0, table and SDC checks       |
@@ -22,14 +24,15 @@ CI_DIR := build/ci
 CI_LANES := layout function proofs simulation early-90 early-b0 early releases releases-90
 
 # Lanes at the start
-CI_LAYOUT := synth place grade90-place grade90b0-place check-log-bad equivalence grade90-equivalence grade90b0-equivalence
+CI_LAYOUT := synth place grade90-place grade90b0-place check-log-bad equivalence grade90-equivalence grade90b0-equivalence \
+  fifo-checks-netlists fifo-checks-netlists-bad
 CI_FUNCTION := signoff-function
 CI_PROOFS := mutant-proofs eco-mutant-proofs eco2-mutant-proofs
 
 # Lanes after the layout
 # The early sign-off of a layout is paired with a check of sources alone, so that the lanes end together.
 CI_SIMULATION := xstate xstate-bad eco2-clock-rule eco2-clock-rule-bad eco3-clock-rule eco3-clock-rule-bad \
-  grade90b1-ci
+  grade90b1-ci fifo-checks-capture-resets fifo-checks-capture-resets-bad
 CI_EARLY_90 := grade90-signoff-early grade90-check-floorplan grade90-check-floorplan-bad eco3-mutant-proofs
 CI_EARLY_B0 := grade90b0-signoff-early grade90b0-check-floorplan grade90b0-check-floorplan-bad grade90b0-signoff-ci
 
@@ -41,7 +44,7 @@ CI_RELEASES_90 := eco3-signoff-function grade90-signoff-ci
 
 # Files that several lanes read
 # They are made before the lanes start, so that no two makes write one file at once.
-CI_SHARED = $(SRAM_FLOW_LIB) $(SRAM_ANTENNA_LEF) $(GRADE90B0_CELL_LEF) eco-sources eco2-sources eco3-sources \
+CI_SHARED = $(SRAM_FLOW_LIB) $(SRAM_ANTENNA_LEF) $(GRADE90B0_CELL_LEF) $(SIM_MODELS) eco-sources eco2-sources eco3-sources \
   grade90-sources grade90b1-sources
 
 # Release 1.0's floorplan checks

@@ -48,3 +48,31 @@ fifo-checks-netlists-bad: $(ECO3_NETLIST)
 	  echo "$@: a logic change gave the same netlist"; exit 1; \
 	fi
 	@echo "$@: the netlist of a logic change differs, as it must"
+
+# FIFO check patch: layouts
+# Every final DEF built from the patched sources must be the one of release 1.6.
+FIFO_CHECKS_LAYOUT_DIGESTS := fifo_checks/release_1_6_layouts.sha256
+FIFO_CHECKS_DEFS := $(FINAL_DIR)/$(FLOW_DESIGN).def $(ECO1_FINAL_DIR)/$(FLOW_DESIGN).def $(ECO2_FINAL_DIR)/$(FLOW_DESIGN).def \
+  $(ECO3_FINAL_DIR)/$(FLOW_DESIGN).def $(GRADE90_FINAL_DIR)/$(FLOW_DESIGN).def $(GRADE90B0_FINAL_DIR)/$(FLOW_DESIGN).def \
+  $(GRADE90B1_FINAL_DIR)/$(FLOW_DESIGN).def
+
+.PHONY: fifo-checks-layouts fifo-checks-layouts-bad
+fifo-checks-layouts: $(FIFO_CHECKS_DEFS)
+	test $$(grep -vc '^#' $(FIFO_CHECKS_LAYOUT_DIGESTS)) -eq $(words $(FIFO_CHECKS_DEFS))
+	grep -v '^#' $(FIFO_CHECKS_LAYOUT_DIGESTS) | sha256sum --strict -c -
+	@echo "$@: every final DEF equals release 1.6's"
+
+# A changed DEF must fail the comparison
+# The bad case points the B1 entry at a copy of B1's DEF with one more comment line.
+fifo-checks-layouts-bad: $(GRADE90B1_FINAL_DIR)/$(FLOW_DESIGN).def
+	rm -rf $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad
+	mkdir -p $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad
+	{ cat $<; echo '# changed'; } > $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad/xcor.def
+	sed 's|$<|$(FIFO_CHECKS_NETLIST_DIR)/layouts_bad/xcor.def|' $(FIFO_CHECKS_LAYOUT_DIGESTS) > $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad/digests
+	grep -q 'layouts_bad/xcor.def' $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad/digests
+	if grep -v '^#' $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad/digests | sha256sum --strict -c - \
+	  > $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad/check.log 2>&1; then \
+	  echo "$@: a changed DEF passed"; exit 1; \
+	fi
+	grep 'layouts_bad/xcor.def: FAILED' $(FIFO_CHECKS_NETLIST_DIR)/layouts_bad/check.log
+	@echo "$@: the changed DEF failed the comparison, as it must"
