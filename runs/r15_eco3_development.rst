@@ -15,11 +15,9 @@ The resets test of the 1.2 bench, on the 1.2 sources in ``build/eco2``, was
 simulated with every register of ``xcor`` started at a random two-state value
 (the simulator option that ``SIM_RANDOM_START`` in ``tools/tools.mk`` holds,
 seed 1; the command and its lines are in ``tools/logs/reset_seed1_1_2.log``).
-The bench printed ``BENCH PASS``, but the simulator stopped on an assertion
-and exited with 1::
-
-   ERROR: build/eco2/rtl/xcor_estimator.sv:385: [ProcAssertFail] concurrent assertion failed
-          Time: 118750  Scope: xcor_tb.dut.u_estimator
+The bench printed ``BENCH PASS``, but the simulator stopped with exit 1 on
+the assertion at line 385 of ``build/eco2/rtl/xcor_estimator.sv``, at
+118,750 ps in ``xcor_tb.dut.u_estimator`` (its ERROR line is in that log)::
 
    assert property (@(posedge clk) disable iff (!rst_n) $past(sum_valid, 9) |-> term_valid);
 
