@@ -20,6 +20,34 @@ the project's own checks pass.
 Releases
 --------
 
+Release 1.7, FIFO checks in scan test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 changes two assertions in the sources of release 1.3 and of the
+90 MHz grade, and nothing that synthesis reads. Each side of each FIFO checks
+the distance between its own pointer and the other side's. In scan capture
+the tester may pulse one clock with that domain's reset pin low. The reset
+then passes the synchronizer and clears that side's pointers at once, while
+the other side is not clocked and never sees it, and shift carries the
+cleared pointer across. Both checks were disabled only by their own domain's
+reset, so they failed on this legal input. ``fifo_checks/rtl.patch`` brings
+``test_mode`` to both FIFOs and holds both checks off in scan test, which the
+block leaves only through both resets (integration notes, *Scan test*). The
+source stage of 1.3 applies the patch last, so 1.3, the grade, B0 and B1 take
+it. Releases 1.0 to 1.2 keep their released sources.
+
+The testbench's ``capture_resets`` test runs one trace, pulses one clock with
+its reset pin low in capture, shifts 400 and captures 50 tester cycles on both
+clock pins, leaves scan test through both resets and checks two traces, with
+the assertions on. ``make fifo-checks-capture-resets`` runs it for each pin
+on the 1.3 sources and on B1's, and all four runs pass. Without the patch each
+fails on the pointer checks of the pin's FIFO (``make
+fifo-checks-capture-resets-bad``). Synthesis gives the 1.3, grade and B1
+netlists byte for byte with and without the patch (``make
+fifo-checks-netlists``), and every final DEF equals release 1.6's (``make
+fifo-checks-layouts``), so the layouts and figures of 1.3 to 1.6 stand for
+1.7 (run r23).
+
 Release 1.6, revision B1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -280,6 +308,10 @@ these checks:
        RTL with the scan run and seven bad cases, the four-state reset check
        with its bad case, and the check that its patch touches no logic that
        the grade's mutant proofs reach, with its bad case
+   * - 1.7
+     - the capture test on the 1.3 and B1 sources and its bad case, and the
+       synthesis of the 1.3, grade and B1 sources without the patch, compared
+       with their netlists, with its bad case
 
 ``make ci`` runs these in nine lanes side by side, each with a pinned thread
 count and 14 threads in all (``ci.mk``), and prints each lane's log at the
@@ -330,6 +362,11 @@ does the same for each later release:
        metal ECO (``make grade90b1-layout``) as soon as B0's layout stands,
        the checks of B0 on its layout and on its routed netlist with the
        held-reset power in a lane of their own, and its sign-off after B0's
+   * - 1.7
+     - the capture test and its bad case in the sign-off lane ahead of the
+       first sign-off, and after B1's checks the comparison of the netlists
+       and of all seven final DEFs with those of 1.6, each with its bad case.
+       The sign-offs of 1.3 to 1.6 read the patched sources.
 
 Last, ``make handoff`` writes the hand-off views of all six layouts: GDS,
 LEF, Liberty for three corners, the netlist with and without supplies, SPEF
@@ -725,7 +762,9 @@ every chain, the four-state reset check, the feed points of the drop
 analysis, the frozen tables, the logarithm bound, the SRAM clock rule on the
 RTL and on the routed netlist, the resets from random starts, the equivalence
 of the 1.3 assertion patch, the grade's constraints against those of 1.3, its
-FIFO write edge and drain run, and the hand-off read-backs. The enable path
+FIFO write edge and drain run, release 1.7's capture test and its
+comparison of netlists and final DEFs with 1.6's, and the hand-off
+read-backs. The enable path
 reports of 1.3 and the grade also time the chain links of the select
 registers. B0 adds its spare-cell check, the ``scan_en`` paths at every end,
 the check of its constraints against the grade's, the stop of its routed
@@ -762,6 +801,14 @@ Folders
      - release 1.5, revision B0 of the grade: its design file, layout
        settings with the spare cells, the expected spare table, and its make
        rules
+   * - ``grade90b1/``
+     - release 1.6, revision B1 of the grade: RTL, bench and clock rule
+       patches applied after those of the grade, the design file of its
+       copy, the ECO's release sites, and its make rules
+   * - ``fifo_checks/``
+     - release 1.7: the RTL and bench patches that the 1.3 source stage
+       applies last, the digests of 1.6's final DEFs, and the make rules of
+       its checks
    * - ``tests/``
      - scan-shift and four-state benches, mutant proofs, the speckle and
        reset seed scripts, the clock rule checkers of 1.2 and 1.3, and the
@@ -779,11 +826,11 @@ Folders
    * - ``scripts/``
      - the project's own checks, tables and pictures
    * - ``signoff/``
-     - sign-off configurations of the six releases, locked limits, supply
+     - sign-off configurations of the seven layouts, locked limits, supply
        feed points, the ECOs' frozen tables and the list of open items
    * - ``doc/``
-     - specification, interface specification, release 1.1, 1.2, 1.3, 1.4
-       and 1.5 plans, integration notes, design review, skew schedule,
+     - specification, interface specification, release 1.1 to 1.6 plans,
+       integration notes, design review, skew schedule,
        verification and this guide
    * - ``runs/``
      - the run table and a record of each run that decided something
@@ -795,6 +842,23 @@ Open items and known weaknesses
 
 The README lists each of these in one line, in the same order.
 
+- FIFO checks of 1.0 to 1.2. Releases 1.0 to 1.2 keep their released
+  sources, whose FIFO pointer checks are disabled by their own domain's reset
+  alone and fail in scan capture with one reset pin low. Release 1.7 mends
+  1.3 and the grade, which take their slots.
+- Other assertions in scan test. Every other assertion of the design relates
+  the state of one domain and is disabled by its reset alone. The RTL has no
+  scan chains, so its shift clocks the logic as in operation, and none of
+  them failed in the capture test. A scan load can give states that they
+  reject (the input stage's pair count failed with a forced state, run r23),
+  and no assertion runs on a netlist, so none of them is checked against scan
+  loads.
+- Tester sequence of the capture test. The capture test's 50 capture cycles
+  pulse both clocks, and ``scan_en`` changes 5 ns after a tester edge, as in
+  the sequence of the fault. The integration notes ask for one clock pin at a
+  time in capture and, for 1.3, a ``scan_en`` change at least 40 ns before
+  the next pulse. The RTL has no delays, so the result does not depend on it.
+  The test runs at seed 1 on the RTL only.
 - Fiber reach of the grade. The 90 MHz grade covers 6.83 km of fiber (12,288
   samples at 0.556 m), short of the 7.5 km of the 80 MHz requirement. Its own
   requirement gives 6.8 km, and the memories are full (review V2). The host

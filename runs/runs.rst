@@ -52,6 +52,7 @@ r21A  1d294b6+ sign-off     +0.709             0        +0.047 0        n/a   B1
 r21B  159cd75+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, goals and record fail
 r21C  a16c279+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, record, PASS
 r22   635e76c  sign-off     +0.709             0        +0.047 0        0      clean make signoff, seven PASS
+r23   ba9da92  layouts      n/a                n/a      n/a    n/a      n/a   1.7 sources, seven DEFs equal r22's
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -110,3 +111,8 @@ trial B). The r21 rows give sign-off's WNS at ss in ``func``.
 SIGNOFF PASS for ``xcor``, ``xcor_eco1``, ``xcor_eco2``, ``xcor_eco3``,
 ``xcor_90``, ``xcor_90_b0`` and ``xcor_90_b1``; its WNS is that of B1 at ss in
 ``func``.
+
+Release 1.7: ``r23_fifo_checks.rst`` (the capture test and its bad case, the
+netlists with and without the patch, the layouts of a clean checkout of
+ba9da92 built without sign-off, and the function part of sign-off of
+``xcor_eco3`` and ``xcor_90_b1`` on the patched sources).
