@@ -32,16 +32,16 @@ both pins, leaves scan test through both resets, and checks two traces
 against the model, with the assertions on. ``make
 fifo-checks-capture-resets`` and its bad case, on commit cdabb10:
 
-================= ============= ==================== ==========================================
-sources           pin           with the patch       without it (bad case)
-================= ============= ==================== ==========================================
-1.3 at 12.5 ns    ``rst_smp_n`` pass                 fails at 86.100 us, 34 pointer check
-                                                     failures, all in ``u_strain_fifo``
-1.3 at 12.5 ns    ``rst_host_n`` pass                fails at 86.100 us, 6, all in
-                                                     ``u_config_fifo``
-B1 at 11.111 ns   ``rst_smp_n`` pass                 fails at 76.595 us, 34, ``u_strain_fifo``
-B1 at 11.111 ns   ``rst_host_n`` pass                fails at 76.595 us, 6, ``u_config_fifo``
-================= ============= ==================== ==========================================
+================= ============== =============== ==========================================
+sources           pin            with the patch  without it (bad case)
+================= ============== =============== ==========================================
+1.3 at 12.5 ns    ``rst_smp_n``  pass            fails at 86.100 us, 34 pointer check
+                                                 failures, all in ``u_strain_fifo``
+1.3 at 12.5 ns    ``rst_host_n`` pass            fails at 86.100 us, 6, all in
+                                                 ``u_config_fifo``
+B1 at 11.111 ns   ``rst_smp_n``  pass            fails at 76.595 us, 34, ``u_strain_fifo``
+B1 at 11.111 ns   ``rst_host_n`` pass            fails at 76.595 us, 6, ``u_config_fifo``
+================= ============== =============== ==========================================
 
 Each failure without the patch is a pointer-distance check of the pin's FIFO,
 the read-side check first. A scratch copy with ``test_mode`` in one of the two
