@@ -542,3 +542,25 @@ netlist with one gate held open and one without its test enable.
 ``BENCH PASS`` without an error. ``make eco2-reset-seeds`` lists the seeds
 that fail on 1.2, and ``make eco3-reset-seeds-bad`` shows that the script
 fails seed 1 of 1.2.
+
+Release 1.7 capture test
+------------------------
+
+The bench's ``capture_resets`` run (``+test=capture_resets
++capture_pin=smp`` or ``host``) covers a reset pin driven in scan capture.
+It runs one trace to the host, for the host pin after three configuration
+words, and stops both clocks. With ``test_mode`` high and ``scan_en`` low it
+pulls the pin low across one 20 ns pulse of that pin's own clock, with the
+other clock still, and raises it again. It then shifts 400 and captures 50
+cycles of the 40 ns tester clock on both clock pins, leaves scan test through
+both resets with ``test_mode`` lowered in reset, and requires every word of
+two more traces to be correct, with every assertion of the design on.
+
+``make fifo-checks-capture-resets`` runs it for each pin on the 1.3 sources
+and on B1's at 11.111 ns. It is outside sign-off's bench list, which holds its
+twelve runs. ``make fifo-checks-capture-resets-bad`` runs the same four on
+copies without the patch of 1.7 and requires each to fail on the
+pointer-distance checks of the pin's FIFO alone (the strain FIFO for
+``rst_smp_n``, the configuration FIFO for ``rst_host_n``), the read-side check
+among them. A patch that holds off only one of the two checks fails the test
+too (run r23).
