@@ -53,6 +53,7 @@ r21B  159cd75+ sign-off     +0.709             0        +0.047 0        0      B
 r21C  a16c279+ sign-off     +0.709             0        +0.047 0        0      B1, 41 nets, record, PASS
 r22   635e76c  sign-off     +0.709             0        +0.047 0        0      clean make signoff, seven PASS
 r23   ba9da92  layouts      n/a                n/a      n/a    n/a      n/a   1.7 sources, seven DEFs equal r22's
+r24   ab72efb  sign-off     +0.709             0        +0.047 0        0      clean make signoff, seven PASS
 ===== ======== ============ ================== ======== ====== ======== ===== =============================
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_lane_count.rst``,
@@ -116,3 +117,6 @@ Release 1.7: ``r23_fifo_checks.rst`` (the capture test and its bad case, the
 netlists with and without the patch, the layouts of a clean checkout of
 ba9da92 built without sign-off, and the function part of sign-off of
 ``xcor_eco3`` and ``xcor_90_b1`` on the patched sources).
+``r24_release_1_7.rst``: one ``make signoff`` on a clean checkout of ab72efb,
+SIGNOFF PASS for all seven configurations, those of 1.3 to 1.6 on the
+patched sources; its WNS is that of B1 at ss in ``func``.
