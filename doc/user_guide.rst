@@ -46,7 +46,10 @@ fifo-checks-capture-resets-bad``). Synthesis gives the 1.3, grade and B1
 netlists byte for byte with and without the patch (``make
 fifo-checks-netlists``), and every final DEF equals release 1.6's (``make
 fifo-checks-layouts``), so the layouts and figures of 1.3 to 1.6 stand for
-1.7 (run r23).
+1.7 (run r23). One ``make signoff`` on a clean checkout of commit ab72efb
+(run r24, 13,504 s) built all seven layouts with the final DEFs of r22 and
+gave SIGNOFF PASS for all seven configurations, those of 1.3 to 1.6 on the
+patched sources, with every figure of the run record equal to r22's.
 
 Release 1.6, revision B1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +381,9 @@ B0 the list of spare cells. They go to ``build/handoff/``,
 Each release's sign-off runs beside the next release's build, one sign-off at
 a time with 7 threads beside the layout's 8. ``make signoff`` took 251
 minutes in run r20 (15,088 s), against 168 minutes in run r18 without B0,
-and 296 minutes in run r22 (17,774 s) with B1.
+296 minutes in run r22 (17,774 s) with B1, and 225 minutes in run r24
+(13,504 s) with release 1.7's checks, on a host whose layout stages ran
+faster.
 Every stage writes under ``build/`` and is redone when the content of its
 inputs changes.
 
@@ -724,13 +729,13 @@ applicable:
      - runs with SIGNOFF PASS
    * - 1.0
      - ``xcor``
-     - r08, r11, r12B, r14B, r16, r18, r20 and r22
+     - r08, r11, r12B, r14B, r16, r18, r20, r22 and r24
    * - 1.1
      - ``xcor_eco1``
-     - r11, r12B, r14B, r16, r18, r20 and r22
+     - r11, r12B, r14B, r16, r18, r20, r22 and r24
    * - 1.2
      - ``xcor_eco2``
-     - r14B, r16, r18, r20 and r22
+     - r14B, r16, r18, r20, r22 and r24
    * - 1.3
      - ``xcor_eco3``
      - r16, r18, r20 and r22
@@ -743,6 +748,15 @@ applicable:
    * - 1.6
      - ``xcor_90_b1``
      - r21 and r22
+   * - 1.7
+     - ``xcor_eco3``, ``xcor_90``, ``xcor_90_b0`` and ``xcor_90_b1`` on the
+       patched sources
+     - r24
+
+In run r24 the sign-offs of ``xcor`` and ``xcor_eco1`` started before the
+locked limits stood beside the checkout, so their lock check was not
+applicable. ``signoff lock`` passed in that checkout, and the five later
+sign-offs passed their lock check.
 
 The sign-off checks fall into three groups:
 
@@ -962,10 +976,11 @@ The README lists each of these in one line, in the same order.
   NOR2 and buffer. Its worst changed net stands at 94.4% of the antenna rule
   (``_1227_``, met3 side area), above the 90% that the repair aims for
   (review P5).
-- Length of the release run. ``make signoff`` took 17,774 s with B1 (run
-  r22), 2,686 s over r20. B1's RTL checks (mainly the resets at seeds 1 to
-  50) run in the sign-off lane ahead of the first sign-off and delayed it by
-  660 s, and B1's hand-off views come last in their lane, about 20 minutes.
+- Length of the release run. ``make signoff`` took 13,504 s in run r24
+  (17,774 s in r22 on another host). Its length is set by the seven
+  sign-offs, which run one at a time in one lane because each writes the run
+  record, and B1's RTL checks (mainly the resets at seeds 1 to 50) still run
+  in that lane ahead of the first sign-off.
 - Open row after shift. The cycles after shift may leave an SRAM row open
   until the port's next pulse or the next reset (the rule's exception). The
   integration notes require both resets after scan test.

@@ -26,6 +26,7 @@ item below in full.
 | 1.4 | 90 MHz speed grade in the 1.3 slot | bb5514c | `signoff/xcor_90.toml` | r18 | SIGNOFF PASS |
 | 1.5 | revision B0 of the grade, with 1,176 spare cells, a timed `scan_en` and antenna repair from its cause | 6ed45eb | `signoff/xcor_90_b0.toml` | r20 | SIGNOFF PASS |
 | 1.6 | revision B1: SRAM clock gates stop in a held reset and open at the first edge after the core leaves reset (metal-only ECO on B0, 21 spares) | 635e76c | `signoff/xcor_90_b1.toml` | r22 | SIGNOFF PASS |
+| 1.7 | the FIFO pointer checks held off in scan test, in the sources of 1.3 to 1.6; netlists and layouts unchanged | ab72efb | `signoff/xcor_eco3.toml` to `signoff/xcor_90_b1.toml` | r24 | SIGNOFF PASS |
 
 Run r20 ran one `make signoff` on a clean checkout of commit 6ed45eb, with an
 empty `build/` folder and the locked limits beside it. It rebuilt releases 1.0
@@ -38,13 +39,21 @@ same way. It rebuilt releases 1.0 to 1.5 byte for byte, built B1 on B0's
 database, and ended in SIGNOFF PASS for all seven configurations,
 `xcor_90_b1` (30 passed) included, with the project's own checks passing on
 each layout. Release 1.6 is signed off.
+Run r24 ran one `make signoff` on a clean checkout of commit ab72efb, whose
+sources of 1.3 to 1.6 carry the patch of release 1.7. It built all seven
+layouts with r22's final DEFs byte for byte and ended in SIGNOFF PASS for all
+seven configurations, with the project's own checks passing. The locked
+limits stood beside the checkout only from the third sign-off on, so those of
+`xcor` and `xcor_eco1`, whose sources 1.7 leaves alone, judged no lock, and
+`signoff lock` passed in the same checkout. Release 1.7 is signed off.
 
 ## Targets and results
 
 The B0 figures are from run r20 on commit 6ed45eb, which gave again those of
 its development run r19 on the same final DEF. The B1 figures are from run
 r22 on commit 635e76c, which gave again those of its development run r21 on
-the same final DEF. A
+the same final DEF, and run r24 on commit ab72efb gave them again from the
+sources of release 1.7. A
 figure marked r18 comes from the grade's release run on the RTL that B0
 shares. Timing and power that touch
 an SRAM rest on its typical-only view and are estimates.
@@ -79,11 +88,12 @@ in `tools/` names, with their versions and the step that each runs.
 - `make ci` is the test command, which CI runs through `.ci/run`. It runs
   sign-off's function checks, then synthesis and placement with their checks,
   equivalence and the early sign-off for 1.0, the grade and B0, and B1's
-  RTL checks, in nine lanes side by side: 476 s on a clean checkout of
-  85ae17e.
+  RTL checks and release 1.7's capture test and netlist comparison, in nine
+  lanes side by side: 634 s on a clean checkout of 5b693c8 with an empty
+  HOME.
 - `make signoff` rebuilds every release from a clean checkout to GDS, runs the
   project's checks and the whole sign-off of each layout, and writes the
-  hand-off views under `build/`. It took 17,774 s in run r22 (15,088 s in
+  hand-off views under `build/`. It took 13,504 s in run r24 (17,774 s in run r22, 15,088 s in
   r20 without B1).
 
 The user guide, section *Building and testing*, lists what each command runs
@@ -93,6 +103,9 @@ for each release.
 
 The user guide, section *Open items and known weaknesses*, gives each in full.
 
+- Releases 1.0 to 1.2 keep FIFO pointer checks that fail in scan capture with one reset pin low; 1.7 mends 1.3 and the grade.
+- The design's other assertions are disabled by reset alone and are not checked against scan loads, since the RTL has no chains and the netlist no assertions.
+- The capture test pulses both clocks in its 50 capture cycles and changes `scan_en` 5 ns after an edge, as the fault's sequence did; it runs at seed 1 on the RTL only.
 - The grade reaches 6.83 km of fiber, not 7.5 km, and the host must take a word at least once in four `clk_host` cycles on average (V2, V6).
 - The grade keeps the 1.3 outline, at 48.2% of the core at the floorplan against 46%.
 - Releases 1.0 to 1.4 repair antennas with margins of 90 and 93, which add about 4,100 diodes to the grade (B13).
@@ -112,7 +125,7 @@ The user guide, section *Open items and known weaknesses*, gives each in full.
 - In B1 a reset asserted in a selecting cycle, or again between E0+1 and E0+2, can still give a gate a narrow pulse, argued only (P2).
 - B1's reset_q flops lie up to 554 um from the enables they serve, beyond B0's 200 um reach, and use both plain flops of fir cluster 0 (P6).
 - B1 gives up 0.53 ns of setup in shift (reset pin into the SRAM gates) and its worst changed net stands at 94.4% of the antenna rule (P5).
-- `make signoff` took 17,774 s with B1, 18% over r20's 15,088 s, mostly behind B1's RTL checks in the sign-off lane and its hand-off at the end.
+- `make signoff` took 13,504 s in r24, set by its seven sign-offs one at a time in one lane, with B1's RTL checks still ahead of the first.
 - The cycles after shift may leave an SRAM row open, so both resets are required after scan test.
 - The open row of a stopped clock is argued from the macro's transistor netlist, not simulated.
 - The 80 MHz layouts keep REF at 0.55 ns, since the even split needs new pads in six branches.
