@@ -168,10 +168,13 @@ reset                        effect
                              ``rst_host_n`` fall and rise at the second
                              ``clk_smp`` edge after each (the third where the
                              change nearly meets an edge). Gate words written
-                             at the edges before it sees the fall are lost
-                             with the FIFO, and those from the next edge
-                             until it sees the release are dropped and
-                             counted; a header waits.
+                             at the ``clk_smp`` edges up to the second after
+                             ``rst_host_n`` falls are lost with the FIFO, and
+                             those from the third edge after the fall to the
+                             second edge after the release are dropped and
+                             counted (each bound one edge later where the
+                             pin's change nearly meets an edge); a header
+                             waits.
 both                         Both of the above.
 ============================ ================================================
 
